@@ -1,0 +1,782 @@
+===============
+Propus-BME plan
+===============
+
+Propus-BME is the bilateral motion-estimation refinement engine of the frame-rate
+up-converter. For each 16x16 block it takes the initial vector from the true-motion
+estimator, searches the 81 locations of a ±4-pixel spiral around it in the previous and
+the next frame at once, and returns the location with the lowest weighted sum of
+bilateral absolute differences. The engine is one flat level, ``propus_bme``, on ASAP7
+with ten ``fakeram7_64x256`` macros. It runs on ``core_clk`` at 1.1 GHz (909 ps), and
+its register port runs on ``reg_clk`` at 100 MHz. What is seen at the ports and
+registers is specified in the companion document, Propus-BME interface.
+
+The algorithm is the one of "An Adaptive Bilateral Motion Estimation Algorithm and its
+Hardware Architecture" (Section II). The array and aligners follow Section III of the
+same paper, but the memory is organized afresh around single-port banks, so the
+addressing below is our own.
+
+
+Function
+========
+
+Bilateral search
+----------------
+
+We interpolate the frame halfway between the previous frame P and the next frame N.
+The initial vector (vx, vy) is halved with rounding toward zero to (hx, hy), so that
+both windows move by the same whole number of pixels. For the spiral offset (ox, oy)
+the previous-frame window is taken at minus (h + o) from the block and the next-frame
+window at plus (h + o), and each location costs
+
+.. math::
+
+   \mathrm{SBAD}(o) = \sum_{r=0}^{15}\sum_{c=0}^{15}
+   \left| P(32 + r - h_y - o_y,\; X_0 + c - h_x - o_x)
+        - N(32 + r + h_y + o_y,\; X_0 + c + h_x + o_x) \right|
+
+.. math::
+
+   \mathrm{WSBAD}(o) = \mathrm{SBAD}(o) + W(\mathit{class}, \mathit{ring}(o))
+
+P(y, x) and N(y, x) are band positions (line y, column x modulo 128), and
+X0 = 16 (bx mod 8) is the block's column in the band. This is the WSBAD criterion of
+Section II, equations (1) to (4), of that paper.
+
+Spiral and rings
+----------------
+
+The search starts at offset (0, 0) and makes 80 unit moves in legs of growing length,
+R1 D1 L2 U2 R3 D3 L4 U4 R5 D5 L6 U6 R7 D7 L8 U8 R8. A move R raises ox by one and D
+raises oy by one, while L and U lower them. Ring n holds the locations with
+max(\|ox\|, \|oy\|) = n, and the spiral finishes each ring before it enters the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Locations
+     - Spiral indices
+     - Name in the paper
+   * - 0
+     - 1
+     - 0
+     - Center
+   * - 1
+     - 8
+     - 1 to 8
+     - SD1
+   * - 2
+     - 16
+     - 9 to 24
+     - SD2
+   * - 3
+     - 24
+     - 25 to 48
+     - SD3
+   * - 4
+     - 32
+     - 49 to 80
+     - SD4
+
+The first locations are (0, 0), (1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1),
+(0, -1), (1, -1) and (2, -1), and the last one is (4, -4).
+
+Motion classes and weights
+--------------------------
+
+The motion class comes from the L1 norm of the received vector, L1 = \|vx\| + \|vy\|.
+A block is in class 0 (low motion) when L1 < T_low, in class 1 (intermediate) when
+T_low <= L1 < T_high, and in class 2 (high motion) otherwise. The thresholds reset to
+T_low = 3 and T_high = 19, from equation (5), and the weights reset to Table I of
+Section II of the paper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ring 0
+     - Ring 1
+     - Ring 2
+     - Ring 3
+     - Ring 4
+   * - 0, low
+     - 0
+     - 1000
+     - 2500
+     - 4000
+     - 5500
+   * - 1, intermediate
+     - 0
+     - 1000
+     - 2000
+     - 3000
+     - 4000
+   * - 2, high
+     - 0
+     - 0
+     - 500
+     - 1000
+     - 1500
+
+The weights grow toward the outer rings to keep the result near the true-motion vector,
+and a fast block gets smaller weights because its initial vector is less certain. All
+seventeen values are registers on the register port.
+
+Result
+------
+
+The compare unit keeps the first location in spiral order that has the lowest WSBAD.
+It replaces the running minimum only on a strictly lower cost, so a tie goes to the
+earlier, inner location. The refined vector is 2(h + o) in each component. An odd
+initial component therefore loses one pixel toward zero.
+
+For example, an initial vector (+7, +3) gives h = (3, 1) and L1 = 10, so the block is in
+class 1. If location 2 at offset (1, 1) wins, the refined vector is (8, 4) and its cost
+is the SBAD of that location plus 1000. With the same block, an initial vector (-7, +3)
+gives h = (-3, 1), and a win at the center returns (-6, 2).
+
+Clamping
+--------
+
+The half vector is clamped to ±44 across and ±28 down, and the result carries a flag for
+each clamped component. These limits come from the band. Across, a window then spans
+band columns X0 - 48 to X0 + 63, which is 112 columns or 14 tile columns, and the other
+two tile columns of the 128-column band are free to take the next block's fill. Down, it
+spans lines 32 - 28 - 4 = 0 to 32 + 15 + 28 + 4 = 79, exactly the 80 lines of the band.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10 10
+
+   * - Unit
+     - Job
+     - Cells each
+     - Cells in all
+   * - ``bme_fill``
+     - Fill port register, next-frame mirroring, one two-entry write queue per frame
+     - 1,500
+     - 1,500
+   * - ``bme_bank`` (x10)
+     - SRAM wrapper with its address, enable and write registers
+     - 300
+     - 3,000
+   * - ``bme_aligner`` (x2)
+     - Per-bank tile stacks with tags, line or column select, vertical rotate,
+       horizontal shift, output register (one per frame)
+     - 3,500
+     - 7,000
+   * - ``bme_pe_array``
+     - 16 rows by 16 columns of elements, each with one pixel of each window, and the
+       replicated direction selects
+     - 22,000
+     - 22,000
+   * - ``bme_adder_tree``
+     - Sum of the 256 absolute differences in four register stages, each column first
+     - 7,000
+     - 7,000
+   * - ``bme_compare``
+     - Motion class, ring weight, running minimum, result register
+     - 600
+     - 600
+   * - ``bme_sequencer``
+     - Input register, window base, spiral steps, per-bank addresses and tags, read and
+       write slots, fill hold, ``initial_ready``, output queue
+     - 900
+     - 900
+   * - ``bme_config``
+     - Register port on ``reg_clk``, held threshold and weight registers, request side
+       of the configuration handshake, and on ``core_clk`` the core's shadow copy
+       (``bme_config_core``)
+     - 1,000
+     - 1,000
+   * - Wrappers
+     - Clock gate, two-flop synchronizer, reset synchronizer, SRAM
+     - small
+     - small
+
+The table sums to about 43,000 cells. Hold buffers on the SRAM inputs, timing repair and
+the buffering of the adder tree bring the planned size to about 53,000 cells, of which
+about 11,000 are flops (4,096 pixel registers in the array and 2,560 bits of tile stack
+among them). The count is an outcome of the design and is corrected at the first
+synthesis. The design is neither padded nor cut to meet a figure.
+
+**Cell count at the first synthesis: pending, to be entered from the run record of the
+first synthesis.**
+
+The array width is fixed at 16 columns (``COLUMNS`` in the package). A narrower array
+would need two passes of the spiral per block and its own address path for the
+next-frame group, as explained under Throughput.
+
+
+Pipeline and latency
+====================
+
+A block holds the array for 96 steps, 16 load steps (one edge row per step) and 80
+spiral moves. Latency counts clock edges from the edge that accepts the initial vector
+(E0) to the edge that transfers the refined vector. It is a + 95 + b + 1, where a counts
+the edges up to the first row written into the array and b the edges from the one that
+forms the 81st location to the one that raises ``refined_valid``. The requirement of 109
+therefore leaves a + b = 13.
+
+.. list-table:: Front of the pipeline (step t adds t to every edge from E2 on)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - What is registered
+   * - E0
+     - Initial vector in the input register
+   * - E1
+     - Window base: hx, hy, clamp flags, class, the class's five ring weights, X0 and
+       the stored base (sx0, sy0) = ((X0 - hx) mod 128, 32 - hy). The compare unit
+       takes the block's fields into its front register.
+   * - E2
+     - Per-bank address registers for step 0, with the tag compare and the choice
+       between a read and a queued fill
+   * - E3
+     - SRAM samples the address (a read only if the tile is not held)
+   * - E4
+     - Tile-stack registers capture the read data
+   * - E5
+     - Aligner output registers (16 previous and 16 next pixels) and the array's
+       direction copies
+   * - E6
+     - Array captures step 0, so a = 6
+
+The array holds location k after E21 + k, so the 81st location (k = 80) is formed at
+E101, which is E6 plus 95 steps.
+
+.. list-table:: Back of the pipeline for location k
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - What is registered
+   * - E22 + k
+     - Absolute differences and the first tree register
+   * - E23 + k to E25 + k
+     - Three more tree registers, so the SAD of location k is ready after E25 + k
+   * - E26 + k
+     - Cost, the SAD plus the ring weight
+   * - E27 + k
+     - Running minimum
+   * - E108
+     - Result into the output queue and ``refined_valid`` raised, so b = 7
+   * - E109
+     - Transfer when ``refined_ready`` is high
+
+With a = 6 and b = 7 the latency is exactly 109, and no stage can be added without
+taking another away. The front needs six edges because the window base, the bank
+addresses, the SRAM, the tile stack and the 200 um route to the array each take one
+(see Timing risks). ``initial_ready`` is high only when a vector can enter the front at
+once and its result will find room in the two-entry output queue, so waiting never
+counts into the latency.
+
+
+Throughput
+==========
+
+A block uses the step slots E2 to E97. The next vector can be accepted at E96, so its
+step 0 falls at E98 right behind the last step of the block before. The tile-stack tags
+are cleared at each block's step 0, so no gap is needed between blocks. The engine can
+thus take one block per 96 cycles, and the budget of 106 cycles leaves 10 spare.
+
+The spare covers the rest of the work that competes for the vector port:
+
+* The 80 fills of the next block must be written before its vector is accepted. Sent
+  right after the current vector with the frames alternating, they are all written by
+  about E88, because the search reads a bank in fewer than a quarter of the slots.
+  Sending all tiles of one frame first takes about 106 cycles, because then only one
+  write queue drains.
+* A configuration copy holds ``initial_ready`` low for a cycle or two.
+* At the start of a block row the band is reloaded. The first block reads 14 tile
+  columns, which is 560 fills at one per cycle. A row of 480 blocks then takes about
+  480 x 106 + 560 = 51,440 cycles, or 10.26 M blocks/s at 1.1 GHz.
+
+8K at 60 interpolated frames per second needs 480 x 270 x 60 = 7.78 M blocks/s, and one
+block per 106 cycles gives 10.38 M blocks/s.
+
+Why 16 columns
+--------------
+
+Only a full-width array meets 106 cycles. With fewer columns a block needs two passes of
+the spiral, each with its own 16 load steps, which is about 195 cycles or 5.6 M blocks/s,
+below 8K at 60 (it would still carry 4K at 120, which needs 3.9 M blocks/s). The memory
+also depends on the width. The mirrored next-frame window falls on the same banks as the
+previous-frame window only because the two windows are 16 columns wide on a 16-pixel
+block grid, which puts them a multiple of 32 pixels (four tile columns) apart. At 8
+columns and band column 48, the previous frame needs bank 0 word 25 while the next
+frame needs bank 1 word 29 in the same step.
+
+
+Memory organization
+===================
+
+Band and tiles
+--------------
+
+For each frame the engine keeps a band 128 columns wide and 80 lines high. Band column
+x holds the frame columns equal to x modulo 128, and band line 0 is 32 lines above the
+top of the current block row, so the block itself sits on band lines 32 to 47. The band
+is circular in x, and it is moved along a block row by overwriting the two tile columns
+that the blocks ahead need.
+
+The band is cut into 16 x 20 tiles of 8 pixels by 4 lines. Tile (tx, ty) holds band
+columns 8tx to 8tx + 7 and lines 4ty to 4ty + 3. One tile is one 256-bit word, with
+pixel p = 8i + j (line i from 0 to 3, column j from 0 to 7) in bits 8p + 7 to 8p. For
+example the pixel on line 2, column 5 of a tile is p = 21 in bits 175 to 168.
+
+Banks and words
+---------------
+
+Each frame has its own group of five single-port banks of 64 words. Tile (tx, ty) is
+stored in
+
+* bank (tx mod 4 + ty) mod 5,
+* word 4tx + ty div 5.
+
+The five tiles of one tile column with the same ty div 5 get five different banks, so
+the map fills the 320 words exactly. Any three horizontally adjacent tiles, also across
+the wrap from column 15 to column 0, have distinct values of tx mod 4 and so lie in
+distinct banks. Any five vertically adjacent tiles lie in distinct banks as well. A
+16-pixel edge row touches at most three tiles and a 16-pixel edge column at most five,
+so every edge is read in one cycle.
+
+Next-frame mirror
+-----------------
+
+The previous frame is stored as it is. The next frame is stored point-mirrored, with
+band position (x, y) at ((111 - x) mod 128, 79 - y). Tile (tx, ty) then goes to tile
+((13 - tx) mod 16, 19 - ty), with pixel p moved to 31 - p, which is a byte reversal of
+the word. The fill unit does this on entry, so the fill port uses natural coordinates.
+
+The mirror is what lets one address sequence serve both frames. The two windows sit
+point-symmetrically about the block, and in stored coordinates the next-frame window
+lands on the same lines as the previous-frame window, (96 - 2X0) mod 128 columns to its
+right in the circular band.
+That distance is a multiple of 32 pixels, so the next-frame tiles lie a whole number of
+4-tile steps away, which keeps tx mod 4 and with it the bank. Both groups read the same
+banks in every step. The next group's tile column is offset by (12 - 4b) mod 16 and its
+word by 16 ((3 - b) mod 4), where b = bx mod 8. The offset only changes the top two bits
+of the word and stays fixed for the whole block. Each group keeps its own base address
+and the step sequence is shared.
+
+In the array, element (r, c) pairs the previous-frame pixel at stored (sy + r, sx + c)
+with the next-frame pixel at stored (sy + 15 - r, sx_next + 15 - c). Both planes are held
+in stored order and take the same shift, and the pairing is done in the wiring of the
+absolute differences. Seen in natural coordinates this is the paper's scheme of one
+direction select moving the two windows opposite ways (Section III.A), with the next
+aligner feeding the opposite edge in reverse order.
+
+Tile stacks and reuse
+---------------------
+
+Each aligner keeps, for each of its five banks, the last word read and the tile it came
+from (stored tx and ty). A step reads a bank only when the tile it needs is not the one
+held. This happens on the first move of a spiral leg and when the window crosses a tile
+boundary. The tags are cleared at every block's step 0, because fills may have changed
+tiles between blocks.
+
+The tag matters. A rule of the form "read only on entering a new tile row or column"
+fails on the zero vector at band column 48. The L2 leg replaces banks 3 and 4 with
+tile rows 8 and 9 of tile column 8, and the U2 leg that follows needs tile row 11 of
+columns 6 and 7 from those same banks.
+
+Counting every band alignment and every vector within the clamp, a block reads at most
+118 of the 530 bank cycles of a group (five banks for 106 cycles), against up to 366 if
+every step read every tile it touches. The free bank cycles take the fills, and the
+fill port sustains 80 tiles per block only because of this reuse. Without the stacks the
+fills for the next block would not all be written until about E163.
+
+Fills
+-----
+
+A fill passes through a one-entry fill register and then into the two-entry write queue
+of its frame. A queue head is written in a step slot where its bank is not read, so a
+read always wins. Three rules keep the search and the fills apart, and the testbench's
+fetch model must keep them and check them with assertions:
+
+* A fill accepted before an initial vector is seen by that block.
+  ``initial_ready`` stays low while a fill is in the fill register or a write queue.
+* A fill into a tile column that an accepted block can still read waits in the fill
+  register, with ``fill_ready`` low, until that block's last bank read at E98. A block at
+  b = bx mod 8 can read the natural tile columns 2b - 6 to 2b + 7 (modulo 16) of both
+  frames.
+* The fetch unit sends block m's two new tile columns (2b + 6 and 2b + 7) after vector
+  m - 2 has been accepted and before vector m, with the frames alternating, and it
+  reloads the band for a new block row only after the row's last vector has been
+  accepted.
+
+The second rule is the engine's own protection. The third one is the fetch unit's,
+because a column sent too early would land before the engine knows which block still
+needs it. The exact rules and what happens when they are broken are in Propus-BME
+interface.
+
+Worked example
+--------------
+
+Take an initial vector (+10, -6) at band column 48, so b = 3, X0 = 48 and h = (5, -3).
+The stored base is sx0 = 43 and sy0 = 35.
+
+At location 0 the previous-frame window covers natural columns 43 to 58 and lines 35 to
+50, which is tile columns 5 to 7 and tile rows 8 to 12. The next-frame window covers
+natural columns 53 to 68 and lines 29 to 44, which is tiles 6 to 8 by 7 to 11. Mirrored,
+these become stored columns 43 to 58 and lines 35 to 50, the same stored tiles as the
+previous frame. At b = 3 the next group's offset is zero.
+
+.. list-table:: Step 0 loads stored row 35 (line 3 of tile row 8)
+   :header-rows: 1
+
+   * - Columns
+     - Stored tile
+     - Bank
+     - Previous word
+     - Next word
+     - Next-frame tile it holds
+   * - 43 to 47
+     - (5, 8)
+     - 4
+     - 21
+     - 21
+     - (8, 11)
+   * - 48 to 55
+     - (6, 8)
+     - 0
+     - 25
+     - 25
+     - (7, 11)
+   * - 56 to 58
+     - (7, 8)
+     - 1
+     - 29
+     - 29
+     - (6, 11)
+
+Step 1 loads row 36 from tile row 9 (banks 0, 1 and 2), and steps 2 to 4 read nothing
+because the same tiles are held. After the 16 loads the stacks hold tile row 12 in banks
+3, 4 and 0 and tile rows 10 and 11 in the others. The first move, R, brings in stored
+column 42 from tiles (5, 8) to (5, 12) in banks 4, 0, 1, 2 and 3, and only banks 4 and 0
+are read, at word 21, because banks 1, 2 and 3 still hold (5, 10), (5, 11) and (5, 12).
+For the whole spiral this block reads 94 bank cycles per group.
+
+Element (0, 0) pairs previous P(35, 43) with next N(29, 53), as the SBAD formula gives
+for r = c = 0.
+
+The same vector at band column 16 (b = 1) shows the offset. The previous frame reads
+tiles 1 to 3 of tile row 8 at step 0, in banks 4, 0 and 1 at words 5, 9 and 13. The next
+group reads stored tiles 9 to 11 in the same banks at words 37, 41 and 45, which is 32
+higher (top two bits 10).
+
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``core_clk``
+     - West edge
+     - 909 ps
+     - 10 ns
+     - Everything except the register port side
+   * - ``reg_clk``
+     - West edge
+     - 10 ns
+     - 10 ns
+     - Register port, held registers, request side of the handshake
+
+The two clocks are asynchronous. There are two modes. In func both clocks run at speed.
+In shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. At-speed
+capture uses the functional paths, so func covers it.
+
+Only four things cross between the domains: the request R into the core and the
+acknowledge A and ``core_configured`` out of it, each through a two-flop synchronizer,
+and the held registers (264 bits), which the handshake keeps stable while the core may
+copy them, with the one exception given under Configuration handshake.
+Each crossing gets a datapath-only maximum delay of one ``core_clk`` period instead of a
+blanket clock-group exception. For the synchronizers this keeps the first flop's input
+clean, and for the held registers it makes sure the bus settles before R has passed its
+two synchronizer flops.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each passes through a reset
+synchronizer in its own domain (asynchronous assertion, synchronous release), and every
+other flop resets synchronously from the synchronized reset, because the kit's scan
+flops have no asynchronous reset. Every ready, valid and acknowledge output is its flop
+ANDed with the synchronized reset, so no transfer is taken at an edge while the logic
+behind the port is in reset, the first edge included. Every clock gate enable includes
+the reset, so a gated branch, for example the output queue under backpressure, sees its
+reset.
+
+A core reset alone empties the pipeline, the fill register, the write queues and the
+output queue, and it drops ``fill_ready``, ``initial_ready`` and ``refined_valid``.
+Blocks in flight are lost. The band contents are undefined afterwards and the fetch unit
+reloads them. The configuration registers keep their values, the core's copy returns to
+the defaults, and ``initial_ready`` stays low until the core has taken a fresh copy.
+
+A register reset alone restores the default configuration on the register side. Blocks
+in flight finish with the weights they carry, and blocks accepted after the next core
+copy use the defaults. ``config_ack`` stays low until that copy has completed.
+
+Configuration handshake
+-----------------------
+
+Configuration reaches the core by a four-phase handshake. The register side keeps the
+held registers (THRESHOLD and the 15 WEIGHT registers), a dirty bit and the request R.
+The core side keeps the acknowledge A, a ``core_configured`` flag and its own shadow
+copy, which is what the blocks use.
+
+.. list-table:: Register side
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Behaviour
+   * - RELEASE
+     - R = 0. Waits until the synchronized acknowledge is 0, then goes to IDLE.
+   * - IDLE
+     - R = 0. Accepts writes to THRESHOLD and WEIGHT, each of which sets dirty. Goes to
+       REQUEST when dirty is set or when the synchronized ``core_configured`` is 0.
+   * - REQUEST
+     - R = 1 and the held registers are frozen. Waits until the synchronized
+       acknowledge is 1, then clears dirty and goes to RELEASE.
+
+On the core side, R arrives through a two-flop synchronizer. When it is 1 and A is 0 the
+core wants a copy, so it drops ``initial_ready``. At the next edge where the
+``initial_ready`` flop is 0 it copies all held registers into its shadow registers and
+sets A and ``core_configured``. A returns to 0 when the synchronized R is 0. A copy thus
+never falls on an edge that accepts a vector, and each block takes its class's five
+ring weights into the compare unit at E1, so a block never sees two configurations.
+
+After either reset the phases restart from the synchronized state.
+
+* A register reset puts the held registers to their defaults, sets dirty and enters
+  RELEASE, so a stale acknowledge from before the reset is never taken for the new
+  request. The first request then carries the defaults to the core.
+* A core reset clears A, ``core_configured`` and the shadow registers. The register side
+  sees ``core_configured`` fall and sends a request even when nothing was written, and
+  ``initial_ready`` rises only after that copy.
+* After both resets, as at power-up, the first request carries the defaults and opens
+  both ports.
+
+Note that the register port depends on the core after a register reset. While the core
+is held in reset the first request cannot complete, so ``config_ack`` stays low, reads
+included, until the core leaves reset.
+
+One weakness remains, found by working through the handshake. A register reset that
+arrives in the few core cycles between R reaching the core and the core's copy changes
+the held registers while the core may be sampling them. In silicon the copy can then
+mix old values and defaults, and a block accepted before the copy of the defaults that
+follows (within about ten ``reg_clk`` cycles) can use that mix. A simulation always
+takes all old or all new values, so no test shows it.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with SDFH flops, which have a QN output only, so the chains
+invert. There are eight chains, seven on ``core_clk`` (about 1,500 flops each) and one on
+``reg_clk``. They are stitched by location after the first global placement and begin
+and end near the west edge. In ``test_mode`` each reset synchronizer passes its reset
+input straight through, and the reset synchronizers are kept off the chains.
+
+Clock gates are ICG cells whose SE pin takes ``scan_en``. The array's rows are gated
+when no step is valid, and the tile stacks, the write-data registers and the output
+queue are gated by their load enables. Every enable includes the reset, as noted above.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a strip between the line-buffer fetch unit to the north and the
+motion-compensated interpolator to the south, with a 4:1 outline at 48% starting
+utilization. We count the utilization as cell area plus macro area over core area.
+
+* Cells: about 11,000 scan flops at 0.36 um2 (SDFHx1) make about 4,000 um2, and about
+  42,000 other cells at about 0.08 um2 on average make about 3,400 um2, so about
+  7,400 um2 in all (an estimate until the first synthesis).
+* Macros: 10 x 33.25 x 46.8 um = 15,560 um2.
+* Core: (7,400 + 15,560) / 0.48 = 47,800 um2, so about 437 by 109 um at 4:1.
+
+Counting the cells alone over the free area would give a core of about 352 by 88 um,
+narrower than the macro row, which is why the macros are counted. The outline is
+derived again from the first synthesis, and RTL freeze fixes the die area.
+
+Macro row
+---------
+
+The ten SRAMs (33.25 by 46.8 um, all pins on one side edge on M4, read data in the
+lowest 12.3 um) form one row along the north edge. The previous-frame group is in the
+west half and the next-frame group in the east half. The SRAMs face each other in pairs
+across five shared pin channels of 16 um, with the read-data end down and the pins
+facing the channel. The west SRAM of each pair is mirrored about its vertical axis (MY)
+and the east one is unrotated (R0). Previous-frame banks 0 to 4 run from the west edge
+inward and next-frame banks 4 to 0 from the center outward, so the innermost SRAM of
+each group faces its counterpart across the center channel.
+
+.. code-block:: text
+
+   north edge: fill and initial-vector pins over the center
+   +-------------------------------------------------------------------------+
+   | P0 |ch| P1   P2 |ch| P3   P4 |ch| N4   N3 |ch| N2   N1 |ch| N0 |        |
+   |    macro row, 46.8 um, five 16 um channels, 412.5 um long                |
+   +-------------------------------------------------------------------------+
+   | config | previous aligner | fill, sequencer |  next aligner  |           |
+   |        |                  | PE array, tree  |                |           |
+   |        |                  | compare         |                |           |
+   +-------------------------------------------------------------------------+
+   south edge: refined-vector pins under the compare unit
+
+The row is 10 x 33.25 + 5 x 16 = 412.5 um long. The channel width comes from what sits in
+it and what passes through it. Each channel holds the registers and tile stacks of its
+two banks, about 300 um2 of cells in 750 um2 of channel, with the line or column select
+beside each stack so that only 64 bits per bank leave the channel. Across 16 um there are
+444 vertical tracks on M3 and 333 on M5 for about 200 nets. A 10 um channel would have
+had 485 tracks on M3 and M5 for 530 nets if the full 256-bit read data left it. Each
+group's 256-bit write bus runs over its macros on M6 and drops through M5 to the M4
+pins in each channel.
+
+Logic band
+----------
+
+Below the macros, about 58 um of logic band remain after the halos. The previous
+aligner sits under its group, the next aligner under its group, and the PE array in the
+middle between them, so each aligner's output registers sit next to the array. The
+array takes
+about 90 um of the band's width. The adder tree sums each array column inside the array
+and the 16 column sums just south of it, and the compare unit and the output queue sit
+above the refined-vector pins. The fill unit and the sequencer sit at the top of the
+band under the center channel, close to the fill pins and within reach of every
+channel. ``bme_config`` sits at the west edge beside the register port.
+
+The cell density in the band is only about a quarter, which leaves room for the array's
+neighbor links, the 256-input tree and the buffering of the direction selects.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - North, over the center
+     - Tile fill and initial vectors
+     - 310
+     - M5 and M7
+   * - South, under the compare unit
+     - Refined vectors
+     - 66
+     - M5 and M7
+   * - West, beside the logic band
+     - Register port, clocks, resets, scan and test
+     - 101
+     - M4 and M6
+
+Signals use M1 to M7, and M8 and M9 carry power only. The SRAMs block M1 to M4, so M5 to
+M7 cross them. The north pins sit over the center macros and run down over them on M5
+and M7.
+
+
+Power grid
+==========
+
+There is one supply pair, VDD and VSS. The grid has M1 and M2 rails along the rows,
+straps on M5 and M6 in the logic band, M5 straps over the macros that join the SRAMs' M4
+rails, and a mesh on M7, M8 and M9 above, with the block's supply pins on M9.
+
+The expected power is about 100 mW, of which 50 mW is SRAM, with each SRAM taken as
+5 mW (an estimate). At 0.63 V that is about 160 mA. The limit is 3% static drop per
+rail, 19 mV. The block is one level, so the whole limit is its own. We plan about 6 mV
+for the M7 to M9 mesh, 7 mV for the straps and vias down to M2 and 6 mV for the rails,
+with the array, which draws the most current per area, under the densest straps. Every
+IR result rests on the 5 mW SRAM estimate and is marked as an estimate.
+
+
+Timing risks and margins
+========================
+
+Derived margins
+---------------
+
+The SRAM model is typical-only, so we derate it by 10% for the slow corner. The read of
+218 ps becomes 240 ps, and the setup and hold of 50 ps become 55 ps. The tile-stack
+registers sit at the bank for this reason, and the 200 um route to the array gets its
+own cycle. Every SRAM input needs 55 ps of hold at every corner, which is about one hold
+buffer per pin. Each group's write bus is hold-fixed once at its driver rather than at
+its five loads.
+
+The front of the pipeline was first planned with the halve, clamp, block position, bank
+and word decode and the route to the channels in one edge, which came to about 935 ps
+with OCV against 879 ps (909 ps less 30 ps of uncertainty). Split over E1 and E2 it fits
+as follows. These are estimates from the kit's SS tables for LVT cells, with no run
+behind them.
+
+.. list-table:: Front edges at SS, estimates
+   :header-rows: 1
+   :widths: 16 60 12 12
+
+   * - Edge
+     - Longest path
+     - Delay
+     - Slack
+   * - E0 to E1
+     - Input register, absolute values and 12-bit L1 sum, two threshold compares,
+       weight select into the window base register
+     - 430 ps
+     - 400 ps
+   * - E1 to E2
+     - Window base, step add, tile, bank and word decode, tag compare and read or
+       write choice, about 180 um to the farthest channel, address register
+     - 500 ps
+     - 330 ps
+   * - E3 to E4
+     - SRAM read (240 ps derated), channel wire, tile-stack setup
+     - 280 ps
+     - 550 ps
+   * - E4 to E5
+     - Tile stack, line or column select, about 200 um to the aligner, rotate and
+       shift, aligner output register
+     - 450 ps
+     - 380 ps
+
+Slack is taken against 834 ps, which is 879 ps less 5% of the period for OCV. The
+stage margins for synthesis, placement and clock tree are set from this block's own runs
+and recorded with them.
+
+Other risks
+-----------
+
+* All 512 pixel registers share one direction select every cycle, which is 4,096 mux
+  selects. The sequencer decides each move one cycle early, and the array registers it
+  into 32 copies, one per row and plane, kept apart in synthesis.
+* The 256-input adder tree must fold into the strip, which is why its column sums are
+  formed inside the array (see Logic band).
+* Port budgets count from the mean clock arrival at the block's registers, so the tree's
+  insertion delay cancels. The port registers must sit within the sign-off skew window
+  of that mean, and the clock trunk runs on M6 and M7 to keep insertion, and its share of
+  OCV, low. The SRAM clock pins hang on the register tree, with a clock tap beside each
+  macro.
+* Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps uncertainty, must
+  come within 5% of the period before RTL freeze.
+* LVT is the main threshold, RVT is used for hold and leakage recovery, and SLVT is held
+  to at most 35% of instances.
