@@ -1,0 +1,22 @@
+// Single-port 64x256 SRAM of one bank
+module bme_sram
+  import bme_pkg::*;
+(
+  input  logic clock,
+  input  logic chip_enable,
+  input  logic write_enable,
+  input  logic [ADDRESS_BITS-1:0] address,
+  input  logic [WORD_BITS-1:0] write_data,
+  output logic [WORD_BITS-1:0] read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .clk(clock),
+    .ce_in(chip_enable),
+    .we_in(write_enable),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
