@@ -1,0 +1,87 @@
+# Propus-BME from RTL to the hand-off views. tools/README.rst names the tool behind each step.
+
+TOP := propus_bme
+THREADS := 4
+BUILD := build
+PYTHON ?= python3
+STAMP := flow/content_stamp.sh
+
+.DEFAULT_GOAL := all
+.PHONY: all views tech tech-check synth eqcheck early ci ci-signoff signoff clean FORCE
+
+# Sources
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifeq ($(strip $(RTL)),)
+$(error design.json lists no RTL files)
+endif
+SDC := $(wildcard constraints/*.sdc)
+LIMITS := signoff/propus_bme.limits.toml
+CONFIG := signoff/propus_bme.toml
+
+# Technology set-up
+TECH_DIR := flow/tech/generated
+TECH_CHECK_DIR := $(BUILD)/tech
+include $(TECH_DIR)/libraries.mk
+
+tech:
+	tclsh flow/tech/make_layers.tcl $(LIMITS) $(TECH_DIR)
+	tclsh flow/tech/make_libraries.tcl $(TECH_DIR)
+	tclsh flow/tech/make_cells.tcl $(TECH_DIR)
+
+# The committed lists must equal what the kit gives today
+tech-check:
+	@rm -rf $(TECH_CHECK_DIR)
+	@mkdir -p $(TECH_CHECK_DIR)
+	tclsh flow/tech/make_layers.tcl $(LIMITS) $(TECH_CHECK_DIR)
+	tclsh flow/tech/make_libraries.tcl $(TECH_CHECK_DIR)
+	tclsh flow/tech/make_cells.tcl $(TECH_CHECK_DIR)
+	diff -r $(TECH_DIR) $(TECH_CHECK_DIR)
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl $(TECH_DIR)/libraries.tcl $(TECH_DIR)/cells.tcl
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS) threads=$(THREADS)
+
+# Equivalence of a netlist with the RTL (make eqcheck NETLIST=...)
+NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_INPUTS := $(NETLIST) $(RTL) $(wildcard tools/eqcheck/*)
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(EQCHECK_INPUTS) netlist=$(NETLIST)
+
+# Layout stages add themselves to the views
+views: synth
+
+include tools/tools.mk
+include flow/layout.mk
+-include tools/bench.mk
+
+all: views
+
+# Constraints and taps before routing, on the latest placed or synthesized design
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+# Landing checks
+ci: ci-signoff tech-check synth eqcheck early
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench
+
+signoff: views
+	signoff run $(CONFIG)
+
+clean::
+	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQCHECK_DIR)
+
+FORCE:

@@ -1,0 +1,36 @@
+# Placement stage
+source flow/lib/layout.tcl
+source flow/lib/netlist.tcl
+source flow/propus_bme/setup.tcl
+set_thread_count $thread_count
+load_stage floorplan {ss ff}
+
+# Scan flops
+source flow/scan/swap.tcl
+
+# Global placement
+global_placement -timing_driven -density $place_density
+save_stage global
+
+# Scan chains
+source flow/scan/stitch.tcl
+if {![check_setup -unconstrained_endpoints -verbose]} {
+  error "unconstrained endpoints after scan stitching"
+}
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Slack at both corners
+foreach corner {ss ff} {
+  puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+report_design_area
+save_stage place
