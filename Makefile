@@ -62,6 +62,7 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
+-include flow/route.mk
 -include tools/bench.mk
 
 all: views
@@ -72,8 +73,23 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
-# Landing checks
-ci: ci-signoff tech-check synth eqcheck early
+# Netlist of a saved layout stage
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/scripts/netlist.tcl
+	LAYOUT_STAGE=$* $(LAYOUT_RUN) flow/scripts/netlist.tcl > $(LAYOUT_DIR)/logs/netlist.$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/netlist.$*.log; exit 1; }
+
+# Landing checks: the function checks, the flow through placement, equivalence of the placed
+# netlist, the early sign-off run on the placed layout and the floorplan targets.
+CI_OUT := $(BUILD)/signoff
+ci:
+	sh tests/ci.sh \
+	  "tools=sh tools/present.sh" \
+	  "tech=$(MAKE) --no-print-directory tech-check" \
+	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function" \
+	  "placement=$(MAKE) --no-print-directory place" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
+	  "equivalence=$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v" \
+	  "early=signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_OUT)/early"
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
