@@ -112,6 +112,7 @@ module propus_bme_tb;
   int next_block = 0;
   int config_floor = 0;
   int max_latency = 0;
+  int min_latency = 1 << 30;
   int waits_after_fill = 0;
   int held_cycles = 0;
   int ready_percent = 100;
@@ -124,6 +125,8 @@ module propus_bme_tb;
   bit previous_ready = 1'b0;
   logic [63:0] previous_vector = '0;
   bit previous_ack = 1'b0;
+  bit path_empty = 1'b0;
+  bit free_fill = 1'b0;
   fill_t driven_fill;
   int driven_block = 0;
   longint accept_cycles[$];
@@ -160,6 +163,7 @@ module propus_bme_tb;
     entry = pending.pop_front();
     latency = int'(cycle - entry.accepted_cycle);
     if (latency > max_latency) max_latency = latency;
+    if (latency < min_latency) min_latency = latency;
     match = -1;
     for (int index = (entry.lowest > config_floor) ? entry.lowest : config_floor; index <= entry.highest; index++) begin
       if (match < 0 && refined_vector === entry.search.result(registers.sets[index])) match = index;
@@ -210,8 +214,8 @@ module propus_bme_tb;
     if (fill_row < 5'd20) begin
       foreach (pending[index]) begin
         if (cycle < pending[index].accepted_cycle + SEARCH_END && column_blocked(int'(fill_column), pending[index].vector) &&
-            pending[index].accepted_cycle + FRONT_CYCLES > hold_until)
-          hold_until = pending[index].accepted_cycle + FRONT_CYCLES;
+            pending[index].accepted_cycle + SEARCH_END > hold_until)
+          hold_until = pending[index].accepted_cycle + SEARCH_END;
       end
     end
     last_fill_cycle = cycle;
@@ -251,6 +255,10 @@ module propus_bme_tb;
           fail($sformatf("initial_ready with %0d results outstanding", pending.size()));
         if (last_fill_cycle == cycle - 1)
           fail("initial_ready in the cycle after a fill was accepted");
+
+        // A held fill leaves the fill register at E99 at the earliest and is written after that
+        if (cycle <= hold_until + 2)
+          fail($sformatf("initial_ready while a held fill is still in the fill path (held until cycle %0d)", hold_until));
       end
 
       if (initial_valid === 1'b1 && last_fill_cycle == cycle - 1) waits_after_fill++;
@@ -259,7 +267,15 @@ module propus_bme_tb;
       // A held fill occupies the fill register
       if (fill_ready === 1'b1 && cycle <= hold_until)
         fail($sformatf("fill_ready while a fill into a column under search is held (until cycle %0d)", hold_until));
+
+      // A fill into a free column, taken while the fill path was empty, leaves the register
+      // at once, so the port takes the next fill in the following cycle.
+      if (free_fill && !core_reset_seen && core_rst_n === 1'b1 && fill_ready !== 1'b1)
+        fail("fill_ready low after a fill into a free column was taken with the fill path empty");
     end
+
+    // initial_ready high means that the fill path was empty after the edge before
+    if (initial_ready === 1'b1) path_empty = 1'b1;
 
     if (result_taken) begin
       check_result();
@@ -275,6 +291,10 @@ module propus_bme_tb;
       last_progress_cycle = cycle;
     end
 
+    // After a vector is taken the port may pause for a cycle, which the specification leaves free.
+    free_fill = fill_taken && path_empty && !vector_taken && fill_row < 5'd20 && hold_until < cycle;
+    path_empty = path_empty && !fill_taken;
+
     previous_valid = refined_valid === 1'b1;
     previous_ready = refined_ready === 1'b1;
     previous_vector = refined_vector;
@@ -284,6 +304,7 @@ module propus_bme_tb;
   // A core reset empties the engine and leaves the band undefined.
   always @(negedge core_rst_n) begin
     core_reset_seen = 1'b1;
+    path_empty = 1'b0;
     if (core_checks) begin
       pending.delete();
       band.forget();
@@ -551,18 +572,32 @@ module propus_bme_tb;
     end
     run_row(source, vectors, SEQUENTIAL, 1'b0);
     drain();
+
+    // Fills follow each vector with the frames alternating and refined_ready stays high,
+    // so the specification's block rate and exact latency apply.
+    for (int index = 5; index < accept_cycles.size(); index++)
+      if (accept_cycles[index] - accept_cycles[index - 1] > 106)
+        fail($sformatf("block %0d taken %0d cycles after the one before, more than 106", index,
+                       accept_cycles[index] - accept_cycles[index - 1]));
+    if (min_latency != 109 || max_latency != 109)
+      fail($sformatf("latency from %0d to %0d cycles, expected 109", min_latency, max_latency));
   endtask
 
   // Throughput in steady state, from the fifth block on, and the longest latency
-  function automatic void report_figures();
+  function automatic int steady_cycles_per_block();
     int blocks;
     int first;
     longint span;
     blocks = accept_cycles.size();
-    if (blocks < 2) return;
+    if (blocks < 2) return 0;
     first = (blocks > 6) ? 4 : 0;
     span = accept_cycles[blocks - 1] - accept_cycles[first];
-    $display("FIGURE cycles_per_block %0d", (span + blocks - first - 2) / (blocks - first - 1));
+    return int'((span + blocks - first - 2) / (blocks - first - 1));
+  endfunction
+
+  function automatic void report_figures();
+    if (accept_cycles.size() < 2) return;
+    $display("FIGURE cycles_per_block %0d", steady_cycles_per_block());
     $display("FIGURE latency_cycles %0d", max_latency);
   endfunction
 
@@ -733,27 +768,40 @@ module propus_bme_tb;
     logic [31:0] data;
     int latency;
     longint release_cycle;
+    longint reset_cycle;
+    longint taken_cycle = 0;
 
     configuration = default_configuration();
-    configuration.threshold_low = 12'd30;
+    configuration.threshold_low = 12'd20;
     configuration.threshold_high = 12'd31;
     for (int group = 0; group < CLASSES; group++)
       for (int ring = 0; ring < RINGS; ring++)
         configuration.weight[group][ring] = 16'(1777 + 4099 * group + 811 * ring);
+    configuration.weight[1][4] = 16'd0;
     write_configuration(configuration);
     wait_copied();
 
+    // Block 6 is the one taken during the first register reset. Its vector is in class 1 of
+    // this set and in class 2 of the defaults, and the picture's match lies in ring 4.
     source = new(LOW_CONTRAST, 32'h5005, 3, 2, 0);
     for (int index = 0; index < 36; index++)
       vectors.push_back((index % 3 == 0) ? random_vector(20, 20, 300 + index, 200) : near_vector(source, 3, 300 + index, 200));
+    vectors[6] = make_vector(15, 13, 306, 200);
     fork
       run_row(source, vectors, SEQUENTIAL, 1'b0);
       begin
-        // With the configuration copied
-        while (vectors_accepted < 6) @(negedge core_clk);
-        wait_cycles(40);
+        // With the configuration copied, about 30 cycles before the front frees up. The next
+        // block is then taken after the held registers have their defaults and before the core
+        // can copy them, and it must use the core's old set, never a mix with the defaults.
+        while (!(vectors_accepted >= 6 && cycle - last_accept_cycle >= FRONT_CYCLES - 30)) @(negedge core_clk);
         #0.173;
+        reset_cycle = cycle;
         register_reset_pulse("at rest");
+        foreach (accept_cycles[index])
+          if (accept_cycles[index] > reset_cycle && taken_cycle == 0) taken_cycle = accept_cycles[index];
+        if (!(taken_cycle > reset_cycle + 12 && taken_cycle < reset_cycle + 55))
+          fail($sformatf("bench: block taken %0d cycles after the register reset, outside the window before the copy",
+                         taken_cycle - reset_cycle));
         for (int group = 0; group < CLASSES; group++)
           for (int ring = 0; ring < RINGS; ring++)
             check_register(weight_address(group, ring));
@@ -957,6 +1005,20 @@ module propus_bme_tb;
     vectors.push_back(make_vector(-97, 61, 482, 269));
     run_row(source, vectors, SEQUENTIAL, 1'b0);
 
+    // Windows at the top of the band, over tile column 0. The first move right leaves bank 0
+    // idle for a step while it still holds tile (1, 4), and the move down that follows needs
+    // tile (0, 0) from it, which is word 0.
+    source = new(TEXTURE, 32'h800d, -4, 30, 0);
+    vectors.delete();
+    first = next_block;
+    vectors.push_back(make_vector(-8, 56, 64, 40));
+    vectors.push_back(make_vector(-9, 57, 64, 40));
+    for (int index = 0; index < 2; index++) begin
+      known_x[first + index] = -8;
+      known_y[first + index] = 60;
+    end
+    run_row(source, vectors, SEQUENTIAL, 1'b0);
+
     // Ties: with a texture of period 4 and motion (1, 1), every location with odd offsets
     // matches exactly, and with zero weights the first of them in spiral order must win.
     flat_weights = default_configuration();
@@ -1084,6 +1146,80 @@ module propus_bme_tb;
     ready_percent = 70;
     run_row(source, vectors, AHEAD, 1'b0);
     drain();
+    ready_percent = 100;
+    same_edge_fills();
+  endtask
+
+  // Every block is taken at the same edge as a next-frame fill of other content into one of
+  // the tile columns it can read, over all 14 columns of its range and all eight values of
+  // bx mod 8. The fill must stay in the fill register up to the block's E98. The next vector
+  // waits at the port with no other fill, so initial_ready shows when the fill was written.
+  // Each window is placed over the fill's tile, which the block loads some ten steps in.
+  // Two more blocks of each value take a fill in the next cycle into the two columns just
+  // outside the range, which must pass at once.
+  task automatic same_edge_fills();
+    scene source;
+    scene other;
+    logic [39:0] vectors[$];
+    fill_t tiles[$];
+    fill_t late[$];
+    int hx;
+    int bx;
+    int block;
+    int first;
+    int shortest;
+
+    source = new(TEXTURE, 32'ha00b, 3, -2, 1);
+    other = new(NOISE, 32'ha00c);
+    for (int phase = 0; phase < 8; phase++)
+      for (int distance = 0; distance < 16; distance++) begin
+        hx = 8 * distance - 52;
+        if (hx > 44) hx = 44;
+        if (hx < -44) hx = -44;
+        vectors.push_back(make_vector(2 * hx, 0, 88 + phase, 50));
+      end
+    first = next_block;
+    next_block += vectors.size();
+    rules.alternate = 1'b1;
+    shortest = 1 << 30;
+    wait_accepted(first);
+    band_tiles(source, vectors[0], first, 1'b0, tiles);
+    send_fills(tiles);
+    foreach (vectors[index]) begin
+      if (abort) break;
+      block = first + index;
+      if (index > 0) begin
+        block_tiles(source, vectors, index, block, 1'b0, tiles);
+        send_fills(tiles);
+      end
+
+      // Counted as the next block's tile, which the fetch rules allow once this vector is taken
+      bx = 88 + index / 16;
+      late.delete();
+      late.push_back(make_tile(other, 1'b1, 2 * bx - 6 + index % 16, 8, 50, block + 1, 1'b0));
+      rules.plan(block + 1, 1);
+      while (initial_ready !== 1'b1 && !abort) @(negedge core_clk);
+      if (index % 16 < 14) begin
+        fork
+          send_fills(late);
+          send_vector(vectors[index], block);
+        join
+        if (last_fill_cycle != last_accept_cycle)
+          fail($sformatf("bench: fill in cycle %0d and vector in cycle %0d, not at one edge", last_fill_cycle, last_accept_cycle));
+        if (index % 16 != 0 && accept_cycles[accept_cycles.size() - 1] - accept_cycles[accept_cycles.size() - 2] < shortest)
+          shortest = int'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[accept_cycles.size() - 2]);
+      end
+      else begin
+        send_vector(vectors[index], block);
+        send_fills(late);
+        if (last_fill_cycle != last_accept_cycle + 1)
+          fail($sformatf("bench: fill in cycle %0d, not in the cycle after the vector in cycle %0d", last_fill_cycle,
+                         last_accept_cycle));
+      end
+    end
+    drain();
+    $display("same-edge fills: %0d blocks, the next vector taken %0d cycles after a held fill at the earliest",
+             vectors.size(), shortest);
   endtask
 
   task automatic test_random();
