@@ -64,6 +64,7 @@ include tools/tools.mk
 include flow/layout.mk
 -include flow/route.mk
 -include tools/bench.mk
+-include tools/tests.mk
 
 all: views
 
@@ -89,6 +90,8 @@ ci:
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "equivalence=$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v" \
+	  "scan=$(MAKE) --no-print-directory scan-sim" \
+	  "reset=$(MAKE) --no-print-directory reset-sim reset-sim-netlist" \
 	  "early=signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_OUT)/early"
 
 ci-signoff:
