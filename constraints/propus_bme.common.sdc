@@ -70,8 +70,9 @@ set_input_delay {*}$core_outside -max [expr {$core_period / 2.0}] [get_ports sca
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+# The resets are asynchronous, so their bounds count from the pin and not from a clock arrival
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # core_rst_n is asynchronous: it clears the core reset synchronizer, and in shift mode it also drives the core's
 # synchronous resets through the bypass. One core_clk period bounds it.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
@@ -84,10 +85,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous, and only two-flop synchronizers and the held configuration words cross. The core
-# copies those words two synchronizer stages after the request, so one core_clk period bounds each crossing.
+# copies those words two synchronizer stages after the request, so one core_clk period bounds the words.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Acknowledge, status and scan enable into the register side, bounded as above
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Acknowledge, status and scan enable into the register side. Their endpoints sample on reg_clk,
+# so one reg_clk period bounds them.
+set_max_delay -ignore_clock_latency $reg_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks
