@@ -7,14 +7,21 @@ source flow/tech/generated/libraries.tcl
 source flow/tech/generated/cells.tcl
 
 # Libraries
-# LVT is read first and gives the units, and the SRAM comes last. Synthesis mixes the three classes by
-# timing and leakage, so the SLVT share is checked below.
+# LVT is read first and gives the units, and the SRAM comes last. Classes outside the synthesis list are read
+# only for the cells that the RTL names (the clock gates). With RVT free, the leakage price put three cells in
+# four on RVT, the slow paths included. The SLVT share is checked below.
 read_liberty {*}$liberty(LVT,SS)
 read_liberty {*}$liberty(RVT,SS)
 read_liberty {*}$liberty(SLVT,SS)
 read_liberty $sram_liberty
 read_lef $tech_lef $cell_lef(LVT) $cell_lef(RVT) $cell_lef(SLVT) $sram_lef
-set_dont_use [concat $dont_use_cells $synthesis_dont_use_cells]
+set barred_classes {}
+foreach vt $vt_classes {
+    if {$vt ni $synthesis_vt_classes} {
+        lappend barred_classes "*_ASAP7_75t$vt_suffix($vt)"
+    }
+}
+set_dont_use [concat $dont_use_cells $synthesis_dont_use_cells $barred_classes]
 set_tie_cells -high $tie_high_cell -low $tie_low_cell -per_port
 set_thread_count $threads
 
@@ -27,6 +34,11 @@ set_keep_registers
 
 # Constraints
 read_sdc -read_dir /opt/signoff constraints/propus_bme.func.sdc
+
+# Synthesis margin on core_clk setup, above the specification's 30 ps. Run 009 lost 55 ps between
+# this estimate and the placed netlist before repair, mostly to the scan flops' setup and wires.
+set setup_margin 55
+set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_clocks core_clk]
 
 # Port budgets count from the mean clock arrival at the registers. A zero latency makes synthesis count them so too,
 # where its estimate of the tree would give inputs more time and outputs less.
