@@ -6,3 +6,8 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 005,2026-12-19,uncommitted,place probe,-32.6,-675.0,-10.0,not measured,not routed,24792,"setup repair on run 004's database, outside the flow"
 006,2026-12-19,uncommitted,place,-168.0,-18889.8,-10.8,0,not routed,24495,"netlist from the synthesis stage of the make flow; floorplan check and early sign-off pass"
 007,2026-12-19,uncommitted,place probe,-21.2,-162.3,-11.3,not measured,not routed,24408,"setup repair on run 006's database, outside the flow"
+009,2026-12-20,bcd189e+changes,place,-47.3,-12882.6,-19.7,not measured,not routed,24381,"LVT netlist placed with RVT barred, before setup repair; without the bar placement moved 36,579 cells to RVT and read -182.3"
+010,2026-12-20,bcd189e+changes,place,24.0,0.0,-19.6,0,not routed,24241,"setup repair at placement and a designed scan_en tree; synthesis margin 55 ps; floorplan check and early sign-off pass"
+011,2026-12-20,bcd189e+changes,cts,-65.7,-16775.1,5.8,not measured,not routed,24752,"first clock tree with the SRAM clocks tapped apart (446 ps against 268 to 340 ps); 5105 hold cells; scan_en into reg_clk and core_rst_n to the readies fail by the constraints"
+012,2026-12-20,bcd189e+changes,cts,-70.0,-16519.9,6.0,0,not routed,24592,"SRAMs on the tree, chains reordered by clock leaf, gate SE leaves rebuilt; 2032 hold cells; 307 ends fail by the constraints and 4 adder ends by up to 10 ps; +18.9 with the reset and scan_en constraints changed"
+013,2026-12-20,bcd189e+changes,cts,22.9,0.0,5.4,0,not routed,24533,"reset inputs timed from their pins and crossings into reg_clk bounded by one reg_clk period; every corner meets after the tree; 1677 hold cells"

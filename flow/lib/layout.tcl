@@ -21,6 +21,7 @@ proc read_timing_libraries {corners} {
 proc read_constraints {} {
   read_sdc $::sdc_file
   source $::layer_rc_file
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }
 

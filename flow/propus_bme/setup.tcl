@@ -13,6 +13,12 @@ set thread_count 4
 source $tech_dir/libraries.tcl
 source $tech_dir/cells.tcl
 source $tech_dir/layers.tcl
+# Stand-ins for the layout tool's own commands
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  source tools/layout_hooks.tcl
+}
 set tracks_file $tech_dir/tracks.tcl
 set layer_rc_file $platform_dir/setRC.tcl
 set cell_lefs [lmap vt $vt_classes {set cell_lef($vt)}]
@@ -53,6 +59,10 @@ set west_pins {config_* core_clk reg_clk core_rst_n reg_rst_n scan_en test_mode}
 
 # Placement
 set place_density 0.70
+# The tree of run 012 cost register paths 33 ps (median) to 43 ps (nine in ten), and its own
+# repair won that back. A margin of 35 ps here, tried in run 010, stalled repair on the scan
+# enable paths, which the tree leaves as they are.
+set place_setup_margin 0
 
 # Scan
 set core_chains {0 1 2 3 4 5 6}
@@ -60,3 +70,37 @@ set register_chains {7}
 set core_clock core_clk
 set register_clock reg_clk
 set scan_column_width 10.0
+
+# Scan enable tree
+set enable_spine_pitch 140.0
+set enable_spine_layers M6-M7
+set enable_spine_buffer BUFx24_ASAP7_75t_L
+set enable_tap_pitch 50.0
+set enable_root_buffer BUFx12f_ASAP7_75t_L
+set enable_root_loads 16
+set enable_branch_buffer BUFx8_ASAP7_75t_L
+set enable_branch_loads 12
+set enable_leaf_buffer BUFx6f_ASAP7_75t_L
+set enable_leaf_loads 24
+set enable_leaf_span 12.0
+set enable_gate_leaf_buffer BUFx6f_ASAP7_75t_L
+set enable_gate_loads 4
+set enable_gate_span 15.0
+
+# Clock trees
+# Clock wires are estimated at M5, as the platform's value of 51 ohm/um is far above M5's 19.
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+# Skew is held to the 30 ps in which port registers must sit around the mean arrival.
+set clock_max_skew 30
+set sram_enable_pin ce_in
+set port_register_ports {fill_* initial_* refined_* config_* scan_in* scan_out*}
+set port_register_window 30.0
+
+# Clock tree repair
+# The setup margin stays at 0 until a routed run shows what routing takes. The hold margin of
+# 5 ps covers clock nets that are estimated on M5 here and routed on M4 to M7 later.
+set cts_setup_margin 0
+set cts_hold_margin 5
+set bus_hold_cell HB4xp67_ASAP7_75t_R
+set bus_hold_step 40.0

@@ -5,6 +5,10 @@ source flow/propus_bme/setup.tcl
 set_thread_count $thread_count
 load_stage floorplan {ss ff}
 
+# RVT is kept for hold repair and leakage recovery. Without this bar, timing-driven placement moved 36,579
+# cells of run 009's LVT netlist to RVT, the adder tree's slowest sums among them.
+set_dont_use [get_lib_cells *_ASAP7_75t$vt_suffix($hold_vt_class)]
+
 # Scan flops
 source flow/scan/swap.tcl
 
@@ -18,9 +22,18 @@ if {![check_setup -unconstrained_endpoints -verbose]} {
   error "unconstrained endpoints after scan stitching"
 }
 
-# Repair and legalization
+# Legalization
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# The scan enable tree is built on legal places, so that its leaves sit by their loads
+source flow/scan/enable.tcl
+detailed_placement
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 check_power_grid -net VDD

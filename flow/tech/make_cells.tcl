@@ -8,6 +8,7 @@ set lib_dir [kit::path lib/NLDM]
 set classes {LVT L RVT R SLVT SL}
 set main_class LVT
 set hold_class RVT
+set fast_class SLVT
 
 proc expand {value tag} {
     global lib_dir
@@ -179,6 +180,8 @@ set lines [list \
 lappend lines {*}[block dont_use_cells $dont_use] ""
 lappend lines "# Also barred in synthesis: scan flops and latches, which only scan adds, and delay cells, which only hold repair adds"
 lappend lines {*}[block synthesis_dont_use_cells $synthesis_dont_use] ""
+lappend lines "# Classes that synthesis maps to, main class first. $hold_class is left to hold repair and leakage recovery."
+lappend lines "set synthesis_vt_classes {$main_class $fast_class}" ""
 lappend lines "# Scan flop for each flop, as pairs"
 set pairs {}
 foreach {flop scan} $scan_twins {
@@ -187,7 +190,7 @@ foreach {flop scan} $scan_twins {
 lappend lines {*}[block scan_twins $pairs] "set lockup_latch $lockup" ""
 lappend lines "# Clock tree, weakest first" {*}[block clock_buffers $clock_buffers] {*}[block clock_inverters $clock_inverters]
 lappend lines "set clock_root_buffer $clock_root_buffer" ""
-lappend lines "# Hold repair, in $hold_class" {*}[block hold_cells $hold_cells] ""
+lappend lines "# Hold repair, in $hold_class" {*}[block hold_cells $hold_cells] "set hold_vt_class $hold_class" ""
 lappend lines "# Ties" "set tie_high_cell {$tie_high $tie_high_pin}" "set tie_low_cell {$tie_low $tie_low_pin}" ""
 lappend lines "# Taps and end caps, at the platform's spacing in um" "set tap_cell $tap_cell" "set endcap_cell $tap_cell" "set tap_distance $tap_distance" ""
 lappend lines "# Fill, widest first" {*}[block filler_cells $fillers] {*}[block decap_cells $decaps]

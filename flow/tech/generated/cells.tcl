@@ -247,6 +247,9 @@ set synthesis_dont_use_cells {
     SDFLx4_ASAP7_75t_SL
 }
 
+# Classes that synthesis maps to, main class first. RVT is left to hold repair and leakage recovery.
+set synthesis_vt_classes {LVT SLVT}
+
 # Scan flop for each flop, as pairs
 set scan_twins {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -305,6 +308,7 @@ set hold_cells {
     HB4xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_R
 }
+set hold_vt_class RVT
 
 # Ties
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
