@@ -373,14 +373,11 @@ than the whole limit.
 Known limitations
 =================
 
-* **Register reset during a pending copy.** A register reset that arrives in the few
-  core cycles between the request reaching the core and the core's copy changes the held
-  registers while the core may be sampling them. The copy can then mix old values and
-  defaults, and a block taken before the copy of the defaults that follows, within about
-  ten ``reg_clk`` cycles, can use that mix. Simulation always takes all old or all new
-  values, so no test shows it. To avoid it, the chip gives a register reset together with
-  a core reset, or sends no vector after a register reset until a register access has
-  been acknowledged, which happens only after the copy of the defaults.
+* **Clock ratio for the register reset.** A register reset loads the defaults one
+  ``reg_clk`` edge after it drops the configuration request, which keeps a copy under
+  way from sampling words in the middle of a change as long as ``core_clk`` runs at
+  least four times faster than ``reg_clk``. At 1.1 GHz against 100 MHz this holds with
+  room to spare.
 * **Register port stall while the core is held in reset.** After a register reset
   ``config_ack`` stays low, reads included, until the core has taken the copy of the
   defaults, which cannot happen while ``core_rst_n`` is low. During a core reset alone,

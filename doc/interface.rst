@@ -561,7 +561,9 @@ Register reset alone
 --------------------
 
 * THRESHOLD and the WEIGHT registers return to their reset values, update_pending is
-  set, and the register side sends the defaults to the core.
+  set, and the register side sends the defaults to the core. The request falls at the
+  first ``reg_clk`` edge of the reset and the held values change one edge later, which
+  requires ``core_clk`` to run at least four times faster than ``reg_clk``.
 * Blocks in flight finish with the weights they carry. Blocks taken before the core has
   copied the defaults use the core's earlier copy, and blocks taken after it use the
   defaults. ``initial_ready`` is low for a cycle or two around the copy, and the core

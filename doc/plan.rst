@@ -205,8 +205,11 @@ about 11,000 are flops (4,096 pixel registers in the array and 2,560 bits of til
 among them). The count is an outcome of the design and is corrected at the first
 synthesis. The design is neither padded nor cut to meet a figure.
 
-**Cell count at the first synthesis: pending, to be entered from the run record of the
-first synthesis.**
+The first synthesis of the full RTL gave 46,702 cells, 12,029 of them registers, and
+7,392 um2 of standard cells at the SS corner (run 006). Mapped on LVT and SLVT with the
+synthesis margin it gives 46,594 cells and 7,391 um2 (run 013), so the planned size is
+corrected to about 47,000 cells after synthesis and about 54,000 after placement, the
+clock tree and hold repair.
 
 The array width is fixed at 16 columns (``COLUMNS`` in the package). A narrower array
 would need two passes of the spiral per block and its own address path for the
@@ -578,12 +581,12 @@ Note that the register port depends on the core after a register reset. While th
 is held in reset the first request cannot complete, so ``config_ack`` stays low, reads
 included, until the core leaves reset.
 
-One weakness remains, found by working through the handshake. A register reset that
-arrives in the few core cycles between R reaching the core and the core's copy changes
-the held registers while the core may be sampling them. In silicon the copy can then
-mix old values and defaults, and a block accepted before the copy of the defaults that
-follows (within about ten ``reg_clk`` cycles) can use that mix. A simulation always
-takes all old or all new values, so no test shows it.
+A register reset drops the request at its first ``reg_clk`` edge but loads the defaults
+into the held registers one edge later. A copy that was about to happen when the reset
+came sees the request fall within three ``core_clk`` cycles, before the words change, so
+it never samples them in the middle of a change. This relies on ``core_clk`` running at
+least four times faster than ``reg_clk`` (eleven times in the func mode). Simulation
+takes all old or all new values in any case, so no test shows the difference.
 
 Scan and clock gating
 ---------------------

@@ -98,8 +98,18 @@ module bme_config
   end
 
   // Held registers
+  // A register reset drops the request at its first edge but loads the defaults one edge
+  // later. By then the core has seen the request fall, so a copy that was under way never
+  // samples words in the middle of a change. This holds while core_clk is at least four
+  // times faster than reg_clk.
+  logic held_reset;
+
   always_ff @(posedge clock) begin
-    if (reset) begin
+    held_reset <= reset;
+  end
+
+  always_ff @(posedge clock) begin
+    if (held_reset) begin
       held_threshold_low <= DEFAULT_THRESHOLD_LOW;
       held_threshold_high <= DEFAULT_THRESHOLD_HIGH;
     end else if (held_write && threshold_selected) begin
@@ -111,7 +121,7 @@ module bme_config
   always_ff @(posedge clock) begin
     for (int motion_class = 0; motion_class < CLASSES; motion_class++) begin
       for (int ring = 0; ring < RINGS; ring++) begin
-        if (reset) begin
+        if (held_reset) begin
           held_weight[motion_class][ring] <= default_weight(motion_class, ring);
         end else if (held_write && weight_selected[motion_class][ring]) begin
           held_weight[motion_class][ring] <= config_wdata[WEIGHT_BITS-1:0];
