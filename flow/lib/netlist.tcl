@@ -82,3 +82,18 @@ proc center {inst} {
 proc get_full_name_of_iterm {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Verilog readers refuse a net that has the name of an instance, which the buffers that the
+# flow places with a name of their own bring. Such nets take a suffix.
+proc rename_nets_named_like_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "netlist: $renamed nets renamed apart from instances"
+}

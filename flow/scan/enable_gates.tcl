@@ -17,7 +17,7 @@ for {set index 0} {[set spine [$block findInst scan_enable_gate_spine_$index]] n
 set old [lmap inst [$block getInsts] {
   expr {[regexp {^scan_enable_gate_(leaf|root)_} [$inst getName]] ? $inst : [continue]}
 }]
-unset_dont_touch [get_nets [concat [lmap inst $old {$inst getName}] [lmap net $spine_nets {$net getName}]]]
+unset_dont_touch [get_nets [concat [lmap inst $old {[[$inst findITerm Y] getNet] getName}] [lmap net $spine_nets {$net getName}]]]
 unset_dont_touch [get_cells [lmap inst $old {$inst getName}]]
 foreach inst $old {
   set output [[$inst findITerm Y] getNet]

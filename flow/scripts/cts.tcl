@@ -79,4 +79,5 @@ set hold_buffers [llength [lmap inst [[ord::get_db_block] getInsts] {
 }]]
 puts "hold repair: $hold_buffers cells, $bus_cells of them ahead of write bus drivers"
 report_design_area
+rename_nets_named_like_instances
 save_stage cts

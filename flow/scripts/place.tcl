@@ -46,4 +46,5 @@ foreach corner {ss ff} {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 report_design_area
+rename_nets_named_like_instances
 save_stage place
