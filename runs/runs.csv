@@ -6,8 +6,13 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 005,2026-12-19,uncommitted,place probe,-32.6,-675.0,-10.0,not measured,not routed,24792,"setup repair on run 004's database, outside the flow"
 006,2026-12-19,uncommitted,place,-168.0,-18889.8,-10.8,0,not routed,24495,"netlist from the synthesis stage of the make flow; floorplan check and early sign-off pass"
 007,2026-12-19,uncommitted,place probe,-21.2,-162.3,-11.3,not measured,not routed,24408,"setup repair on run 006's database, outside the flow"
+008,2026-12-20,bcd189e+changes,route probe,not measured,not measured,not measured,0,0,not measured,"router layer adjustments on two scratch trees and run 012's database; 20% on every layer but M6 at 10%; 39 to 45 gcells over the adjusted capacity at the platform's 25%"
 009,2026-12-20,bcd189e+changes,place,-47.3,-12882.6,-19.7,not measured,not routed,24381,"LVT netlist placed with RVT barred, before setup repair; without the bar placement moved 36,579 cells to RVT and read -182.3"
 010,2026-12-20,bcd189e+changes,place,24.0,0.0,-19.6,0,not routed,24241,"setup repair at placement and a designed scan_en tree; synthesis margin 55 ps; floorplan check and early sign-off pass"
 011,2026-12-20,bcd189e+changes,cts,-65.7,-16775.1,5.8,not measured,not routed,24752,"first clock tree with the SRAM clocks tapped apart (446 ps against 268 to 340 ps); 5105 hold cells; scan_en into reg_clk and core_rst_n to the readies fail by the constraints"
 012,2026-12-20,bcd189e+changes,cts,-70.0,-16519.9,6.0,0,not routed,24592,"SRAMs on the tree, chains reordered by clock leaf, gate SE leaves rebuilt; 2032 hold cells; 307 ends fail by the constraints and 4 adder ends by up to 10 ps; +18.9 with the reset and scan_en constraints changed"
 013,2026-12-20,bcd189e+changes,cts,22.9,0.0,5.4,0,not routed,24533,"reset inputs timed from their pins and crossings into reg_clk bounded by one reg_clk period; every corner meets after the tree; 1677 hold cells"
+014,2026-12-20,bcd189e+changes,global route,-78.8,-20736.0,9.0,0,not routed,not measured,"run 012's database; stopped by the global route check (setup floor -45 ps); 301 of 356 failing ends were scan_en into reg_clk under a one core_clk period bound"
+015,2026-12-20,bcd189e+changes,route,-54.6,-13323.5,3.8,0,0,24674,"run 014's database forced past the setup floor for the layout checks; sign-off placement, grid, macros and routing pass"
+016,2026-12-20,bcd189e+changes,route,16.0,0.0,2.8,0,0,24632,"run 013's database through routing, GDS and views by make; 2 gcells over the adjusted capacity of M4; one corner a session reads SS setup 23.3 and FF hold -4.1 (scan_in[2] to the head of chain 2); sign-off placement, grid, macros and routing pass"
+017,2026-12-20,47c88a3+changes,route probe,17.8,0.0,5.6,0,0,25099,"hold margin of 20 ps on global routes closes FF hold with one corner a session (0.5) for 7,982 more hold cells; 15 ps still read -4.4; the margin stays at 10 ps"

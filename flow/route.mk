@@ -1,0 +1,83 @@
+# Layout stages of propus_bme from the clock tree to the hand-off views
+
+VIEWS_DIR ?= build/views
+ROUTE_SETUP_FLOOR ?=
+export VIEWS_DIR ROUTE_SETUP_FLOOR
+
+ROUTE_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/cts.odb flow/scripts/route.tcl flow/propus_bme/route.tcl
+FINISH_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/route.odb flow/scripts/finish.tcl
+VIEWS_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/final.odb flow/scripts/views.tcl
+
+# Views by the corner session that writes them
+VIEWS_SS := $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .sdc)
+VIEWS_FF := $(addprefix $(VIEWS_DIR)/$(TOP),_ff.lib _ff.spef)
+
+# GDS merge in KLayout, with the platform's layer map and every cell's own layout
+KLAYOUT ?= klayout
+GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS := $(TECH_LEF) $(CELL_LEF_LVT) $(CELL_LEF_RVT) $(CELL_LEF_SLVT) $(SRAM_LEF)
+GDS_CELLS := $(CELL_GDS_LVT) $(CELL_GDS_RVT) $(CELL_GDS_SLVT)
+GDS_EMPTY := fakeram7_64x256
+GDS_INPUTS := $(LAYOUT_DIR)/final.def flow/scripts/stream_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
+
+.PHONY: route finish gds final-picture
+
+views: $(LAYOUT_DIR)/final.gds $(VIEWS_SS) $(VIEWS_FF)
+route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+final-picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb layout-force
+	@flow/content_stamp.sh $@ $(ROUTE_INPUTS) tool=$(LAYOUT_TOOL) setup_floor=$(ROUTE_SETUP_FLOOR)
+
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/route.odb layout-force
+	@flow/content_stamp.sh $@ $(FINISH_INPUTS) tool=$(LAYOUT_TOOL)
+
+$(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.def layout-force
+	@flow/content_stamp.sh $@ $(GDS_INPUTS) empty=$(GDS_EMPTY)
+
+$(VIEWS_DIR)/views.stamp: $(LAYOUT_DIR)/final.odb layout-force
+	@flow/content_stamp.sh $@ $(VIEWS_INPUTS) tool=$(LAYOUT_TOOL)
+
+# A route that misses timing, overflows or keeps violations stops with an error and saves
+# no route.odb. ROUTE_SETUP_FLOOR=-100 (ps) lets a design that misses setup by more than the
+# setting through, for the layout checks alone.
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_RUN) flow/scripts/route.tcl > $(LAYOUT_DIR)/logs/route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/logs/route.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/route.summary.txt
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/finish.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_RUN) flow/scripts/finish.tcl > $(LAYOUT_DIR)/logs/finish.log 2>&1 \
+	  || { rm -f $(LAYOUT_DIR)/final.odb; tail -20 $(LAYOUT_DIR)/logs/finish.log; exit 1; }
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd out=$@ -rd top=$(TOP) -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
+	  -r flow/scripts/stream_gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# One session for each corner. The slow one also writes the views that no corner changes.
+view_session = VIEW_CORNER=$(1) $(LAYOUT_RUN) flow/scripts/views.tcl > $(LAYOUT_DIR)/logs/views.$(1).log 2>&1 \
+  || { rm -f $(2); tail -20 $(LAYOUT_DIR)/logs/views.$(1).log; exit 1; }
+
+$(VIEWS_SS) &: $(VIEWS_DIR)/views.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call view_session,ss,$(VIEWS_SS))
+
+$(VIEWS_FF) &: $(VIEWS_DIR)/views.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(call view_session,ff,$(VIEWS_FF))
+
+# Drawn large and scaled down, as the placement picture is
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/scripts/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/final_picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/final_full.png -resize 1200x -colors 64 $@
+
+clean::
+	rm -rf $(VIEWS_DIR)
