@@ -63,6 +63,7 @@ views: synth
 include tools/tools.mk
 include flow/layout.mk
 -include flow/route.mk
+-include flow/measure.mk
 -include tools/bench.mk
 -include tools/tests.mk
 
