@@ -16,3 +16,4 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 015,2026-12-20,bcd189e+changes,route,-54.6,-13323.5,3.8,0,0,24674,"run 014's database forced past the setup floor for the layout checks; sign-off placement, grid, macros and routing pass"
 016,2026-12-20,bcd189e+changes,route,16.0,0.0,2.8,0,0,24632,"run 013's database through routing, GDS and views by make; 2 gcells over the adjusted capacity of M4; one corner a session reads SS setup 23.3 and FF hold -4.1 (scan_in[2] to the head of chain 2); sign-off placement, grid, macros and routing pass"
 017,2026-12-20,47c88a3+changes,route probe,17.8,0.0,5.6,0,0,25099,"hold margin of 20 ps on global routes closes FF hold with one corner a session (0.5) for 7,982 more hold cells; 15 ps still read -4.4; the margin stays at 10 ps"
+019,2026-12-20,be69a54,signoff,11.4,0.0,-6.4,0,0,24632,"first whole sign-off run: 23 checks pass; slack (FF hold on chain heads), ir (4.86%), electrical (port buffers), structure and crossings (configuration), record fail"
