@@ -87,7 +87,7 @@ ci:
 	sh tests/ci.sh \
 	  "tools=sh tools/present.sh" \
 	  "tech=$(MAKE) --no-print-directory tech-check" \
-	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function" \
+	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function" \
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "equivalence=$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v" \
