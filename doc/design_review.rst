@@ -8,11 +8,10 @@ hand and against the kit's views, recomputed its budgets and ran no flow, and th
 reported only faults they could show. Every fix below is in Propus-BME plan and
 Propus-BME interface.
 
-No covering run has been made yet, so every entry in the last column is planned. The
-bench runs named there are those of the top-level testbench, and the flow runs will be
-recorded in runs/. The bench sees only the chosen location and its cost at the ports, so
-the runs against the reference model catch a wrong pixel only where it changes the
-result. Distinct band content makes that likely, not certain.
+The last column names the bench runs of the top-level testbench and the flow runs in
+runs/ that cover each finding. The bench sees only the chosen location and its cost at
+the ports, so the runs against the reference model catch a wrong pixel only where it
+changes the result. Distinct band content makes that likely, not certain.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +27,8 @@ result. Distinct band content makes that likely, not certain.
        and never used bits 255:160.
      - Serious
      - Pixel p = 8i + j in bits 8p + 7 to 8p. The next-frame mirror moves p to 31 - p.
-     - Planned: bench runs ``alignments`` and ``frame_order`` with every band pixel
-       distinct, results compared with the reference model.
+     - Bench runs ``alignments`` and ``frame_order`` pass against the reference model, with
+       every band pixel distinct (sign-off bench, run 019).
    * - R2
      - The reuse rule "read only on entering a new tile row or column" failed for the
        zero vector at band column 48. The U leg after L2 needs tile row 11 from banks 3
@@ -38,8 +37,8 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - Each tile stack entry carries its tile coordinates, and a bank is read whenever
        the tile needed is not the one held. Tags are cleared at each block's step 0.
-     - Planned: bench run ``alignments``, vectors over every band alignment and tile
-       boundary, compared with the reference model.
+     - Bench run ``alignments`` passes, with vectors over every band alignment and tile
+       boundary and a window that reads tile (0, 0) right after an idle step (run 019).
    * - R3
      - Below 16 columns the mirrored next window leaves the previous window's banks. At
        8 columns and band column 48 the previous frame needs bank 0 word 25 and the
@@ -47,9 +46,8 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - ``COLUMNS`` is fixed at 16. Each group keeps its own base address. A narrower
        array would be a derivative with its own next-group address path.
-     - Planned: first synthesis run record showing ``COLUMNS`` 16, and bench run
-       ``alignments`` with bx mod 8 over 0 to 7, which covers every next-group word
-       offset.
+     - ``COLUMNS`` is 16 in every synthesis (runs 006 and 019). Bench runs ``alignments``
+       and ``fill_hold`` cover bx mod 8 from 0 to 7 and so every next-group word offset.
    * - R4
      - The unit table summed to 43,000 cells, not 38,000, and about 53,000 with growth.
        Choosing the column count to land nearest 50,000 cells would have given 14
@@ -58,8 +56,8 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - Sum corrected. ``COLUMNS`` stays 16 for the 106-cycle budget, the cell count is
        an outcome, and the outline is derived again (about 437 by 109 um).
-     - Planned: first synthesis count and first placement in runs/, throughput from the
-       bench run ``workload``.
+     - First synthesis 46,702 cells (run 006), 46,546 on LVT and SLVT (run 019), and 96
+       cycles per block from the bench run ``workload``.
    * - R5
      - A register reset alone left the core on the old weights, because the request
        level did not change, and a stale acknowledge could be taken for the next write.
@@ -67,9 +65,8 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - Either reset ends with one copy into the core, the port behind it stays low until
        that copy is done, and the handshake restarts from the synchronized state.
-     - Planned: bench runs ``reg_reset`` and ``core_reset``, each reset alone in
-       mid-traffic, with a vector, a fill and a register access in the first cycle after
-       the reset ends and the next blocks' costs checked against the expected weights.
+     - Bench runs ``reg_reset`` and ``core_reset`` pass, with a vector, a fill and a
+       register access in the first cycle after each reset (run 019).
    * - R6
      - A fill taken one cycle before its block's vector could be written after the
        block's first read of that bank, because the read wins, so the block saw the old
@@ -77,8 +74,7 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - ``initial_ready`` stays low while a fill is in the fill register or a write
        queue.
-     - Planned: bench run ``fill_ahead``, with the last fill of a block one cycle ahead
-       of its vector, into a bank that the search reads first.
+     - Bench run ``fill_ahead`` passes (run 019).
    * - R7
      - With ``refined_ready`` low, a fetch unit that only sent a block's columns before
        its vector could send block k + 3's columns and overwrite columns that the
@@ -87,9 +83,9 @@ result. Distinct band content makes that likely, not certain.
      - Block m's columns are sent only after vector m - 2 is taken, and a row reload
        only after the row's last vector. The engine holds fills into columns of taken
        blocks until their search ends.
-     - Planned: bench assertions of the fetch-model order rules, bench run
-       ``backpressure`` with large vectors, and bench run ``fill_ready`` with fills sent
-       as early as the rules allow.
+     - The fetch-model assertions hold in every run, and bench runs ``backpressure`` and
+       ``fill_hold`` pass, the latter with fills sent as early as the rules allow
+       (run 019).
    * - R8
      - Copying the configuration "between blocks" had no clean instant at full rate.
        Any copy point either split a block's 81 locations or gave the next block old
@@ -97,9 +93,7 @@ result. Distinct band content makes that likely, not certain.
      - Serious
      - Each block takes its class's five ring weights at acceptance and carries them,
        and the core copies in a cycle without an acceptance.
-     - Planned: bench run ``weights``, writing weights continuously during sustained
-       traffic, with every block's cost matching one consistent set, and bench run
-       ``registers`` for writes during an update.
+     - Bench runs ``weights`` and ``registers`` pass (run 019).
    * - R9
      - A 10 um shared channel had 485 vertical tracks on M3 and M5 (641 with M7) for
        530 read-side nets, 109%, and 1,042 nets with the write bus.
@@ -107,16 +101,16 @@ result. Distinct band content makes that likely, not certain.
      - Channels of 16 um, five of them shared by facing pairs (row 412.5 um). Write
        buses run over the macros on M6. The line or column select sits beside each tile
        stack, so 64 bits per bank leave the channel.
-     - Planned: first placement and global route, with overflow and the congestion map
-       at the channels, in runs/.
+     - Global routing with no overflow at placement (runs 006 and 010) and at routing
+       (run 016), the channels at 20 to 69% of their tracks.
    * - R10
      - The first front edge (halve, clamp, add the block position, bank and word
        select, 180 um route) came to about 935 ps with OCV against 879 ps.
      - Serious
      - The window base is registered at E1 and the per-bank addresses at E2, so a = 6,
        b = 7 and the latency is exactly 109.
-     - Planned: placed timing at SS on these paths in runs/, latency from the bench run
-       ``workload``.
+     - Placed SS setup +24.0 ps (run 010), routed sign-off SS setup +11.4 ps (run 019),
+       and a latency of 109 from the bench run ``workload``.
    * - R11
      - A ready flop with a synchronous reset still reads 1 on the first edge of a reset,
        so one transfer could be taken. A gated branch stalled by backpressure kept
@@ -124,15 +118,15 @@ result. Distinct band content makes that likely, not certain.
      - Minor
      - Every ready and valid is ANDed with the synchronized reset, and every clock gate
        enable includes the reset.
-     - Planned: bench runs ``core_reset`` and ``reg_reset`` with traffic at the reset
-       edge, and the four-state reset simulation.
+     - Bench runs ``core_reset`` and ``reg_reset`` pass, and so does the four-state reset
+       simulation of the RTL and the placed netlist (``make reset-sim``).
    * - R12
      - "Up to ten spare cycles" left out any gap that the tile stacks might need
        between blocks, and "about 187 cycles at 8 columns" left out the second load.
      - Minor
      - Corrected to 7 to 10 spare cycles and about 195 cycles at 8 columns with two
        loads. 8 columns is a derivative only.
-     - Planned: throughput from the bench run ``workload``.
+     - 96 cycles per block from the bench run ``workload`` (run 019).
    * - R13
      - The output budget against a 480 ps tree rooted at the west edge appeared to miss
        by 75 ps.
@@ -140,16 +134,16 @@ result. Distinct band content makes that likely, not certain.
      - No fault as stated. Port budgets count from the mean clock arrival at the
        block's registers, so insertion cancels. The port registers must sit within the
        skew window of that mean, and the trunk runs on M6 and M7.
-     - Planned: placed timing at SS on the port paths, then port budgets and skew at
-       port registers from the sign-off run.
+     - Sign-off ``clocks`` and ``sdc`` pass, with the port registers within 11 ps of the
+       mean arrival at SS (runs 018 and 019).
    * - R14
      - The SRAM's 218 ps read and 50 ps setup and hold are typical-only figures. Derated
        by 10% they are 240 ps and 55 ps, which needs about one hold buffer per SRAM
        input.
      - Minor
      - Figures corrected in the plan. Each write bus is hold-fixed once at its driver.
-     - Planned: hold at FF after clock tree and routing, with the hold cell count, in
-       runs/.
+     - Open: routed FF hold is -6.4 ps on three scan chain heads (run 019). The SRAM
+       inputs meet hold, with the write buses fixed once at their drivers.
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64
