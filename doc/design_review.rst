@@ -144,6 +144,16 @@ changes the result. Distinct band content makes that likely, not certain.
      - Figures corrected in the plan. Each write bus is hold-fixed once at its driver.
      - Open: routed FF hold is -6.4 ps on three scan chain heads (run 019). The SRAM
        inputs meet hold, with the write buses fixed once at their drivers.
+   * - R15
+     - Found after the review, by working the handshake through: a register reset
+       during an update dropped the request and changed the held words at the same
+       ``reg_clk`` edge, so a core copy still under way could sample a mix of old
+       values and defaults.
+     - Serious
+     - The held words take their defaults one ``reg_clk`` edge after the request falls,
+       which holds while ``core_clk`` runs at least four times faster than ``reg_clk``.
+     - Not observable in simulation, which takes all old or all new values. Bench run
+       ``reg_reset`` passes with a block taken between the reset and the copy (run 019).
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64
