@@ -98,8 +98,14 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# Sign-off: the whole run of the sign-off command on the built layout, then the project's own
+# scripts on the final netlist and databases.
 signoff: views
-	signoff run $(CONFIG)
+	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
+	  "signoff=signoff run $(CONFIG)" \
+	  "scan=$(MAKE) --no-print-directory scan-sim" \
+	  "reset=$(MAKE) --no-print-directory reset-sim reset-sim-netlist" \
+	  "measurements=$(MAKE) --no-print-directory measure"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQCHECK_DIR)

@@ -2,7 +2,7 @@
 # Runs each landing check, keeps its log and ends with the count of passed and failed checks.
 # A check passes only when its command exits 0; a missing tool fails the check like any error.
 set -u
-log_dir=build/ci
+log_dir=${CHECK_LOG_DIR:-build/ci}
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -20,7 +20,7 @@ for check in "$@"; do
     failures="$failures $name"
     verdict=FAIL
   fi
-  echo "$verdict $name ($(( $(date +%s) - start )) s)"
+  echo "$verdict $name ($(( $(date +%s) - start )) s): $(tail -n 1 "$log_dir/$name.log")"
   if [ "$verdict" = FAIL ]; then
     tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
   fi
