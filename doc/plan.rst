@@ -592,8 +592,9 @@ Scan and clock gating
 ---------------------
 
 The design has full scan with SDFH flops, which have a QN output only, so the chains
-invert. There are eight chains, seven on ``core_clk`` (about 1,500 flops each) and one on
-``reg_clk``. They are stitched by location after the first global placement and begin
+invert. There are eight chains, seven on ``core_clk`` with 1,674 or 1,675 flops each
+and one on ``reg_clk`` with 306, as the scan shift simulation of the placed netlist
+finds them. They are stitched by location after the first global placement and begin
 and end near the west edge. In ``test_mode`` each reset synchronizer passes its reset
 input straight through, and the reset synchronizers are kept off the chains.
 
@@ -659,7 +660,7 @@ pins in each channel.
 Logic band
 ----------
 
-Below the macros, about 58 um of logic band remain after the halos. The previous
+Below the macros, 61.3 um of logic band remain after the halos (run 006). The previous
 aligner sits under its group, the next aligner under its group, and the PE array in the
 middle between them, so each aligner's output registers sit next to the array. The
 array takes
