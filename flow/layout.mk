@@ -11,6 +11,7 @@ include tools/layout.mk
 
 # The mode's SDC sources the files beside it, so all of them count.
 LAYOUT_SETUP := $(wildcard flow/lib/*.tcl) flow/propus_bme/setup.tcl tools/layout_hooks.tcl $(wildcard $(TECH_DIR)/*) \
+  flow/tech/fitted/layer_rc.tcl \
   $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
 FLOORPLAN_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_NETLIST) \
   flow/scripts/floorplan.tcl flow/propus_bme/floorplan.tcl flow/propus_bme/grid.tcl

@@ -54,8 +54,8 @@ measure-rc:
 	@$(call measure_session,MEASURE_STAGE=$(MEASURE_ROUTED_STAGE),rc_correlation,rc_correlation); \
 	  status=$$?; cat $(MEASURE_DIR)/rc.summary.txt; exit $$status
 
-# Layer RC table fitted to the data of measure-rc, and the same comparison with it. The table stays
-# out of the flow until the setup names it.
+# Layer RC table fitted to the data of measure-rc, and the same comparison with it. The setup names
+# this table, so a new fit rebuilds every layout stage.
 measure-rc-fit:
 	@mkdir -p $(MEASURE_LOGS)
 	@test -f $(MEASURE_DIR)/rc/fit_data.csv || { echo "no $(MEASURE_DIR)/rc/fit_data.csv: make measure-rc first"; exit 1; }

@@ -2,10 +2,13 @@
 
 VIEWS_DIR ?= build/views
 ROUTE_SETUP_FLOOR ?=
-export VIEWS_DIR ROUTE_SETUP_FLOOR
+ECO_HOLD_FLOOR ?=
+export VIEWS_DIR ROUTE_SETUP_FLOOR ECO_HOLD_FLOOR
 
 ROUTE_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/cts.odb flow/scripts/route.tcl flow/propus_bme/route.tcl
-FINISH_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/route.odb flow/scripts/finish.tcl
+ECO_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef flow/scripts/eco.tcl \
+  flow/propus_bme/eco.tcl flow/propus_bme/route.tcl
+FINISH_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/eco.odb flow/scripts/finish.tcl
 VIEWS_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/final.odb flow/scripts/views.tcl
 
 # Views by the corner session that writes them
@@ -20,10 +23,13 @@ GDS_CELLS := $(CELL_GDS_LVT) $(CELL_GDS_RVT) $(CELL_GDS_SLVT)
 GDS_EMPTY := fakeram7_64x256
 GDS_INPUTS := $(LAYOUT_DIR)/final.def flow/scripts/stream_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 
-.PHONY: route finish gds final-picture
+.PHONY: route route-report eco eco-report finish gds final-picture
 
 views: $(LAYOUT_DIR)/final.gds $(VIEWS_SS) $(VIEWS_FF)
 route: $(LAYOUT_DIR)/route.odb
+route-report: $(LAYOUT_DIR)/reports/route.ss.timing.rpt $(LAYOUT_DIR)/reports/route.ff.timing.rpt
+eco: $(LAYOUT_DIR)/eco.odb
+eco-report: $(LAYOUT_DIR)/reports/eco.ss.timing.rpt $(LAYOUT_DIR)/reports/eco.ff.timing.rpt
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 final-picture: $(LAYOUT_DIR)/final.png
@@ -31,7 +37,10 @@ final-picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/route.stamp: $(LAYOUT_DIR)/cts.odb layout-force
 	@flow/content_stamp.sh $@ $(ROUTE_INPUTS) tool=$(LAYOUT_TOOL) setup_floor=$(ROUTE_SETUP_FLOOR)
 
-$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/route.odb layout-force
+$(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.odb layout-force
+	@flow/content_stamp.sh $@ $(ECO_INPUTS) tool=$(LAYOUT_TOOL) hold_floor=$(ECO_HOLD_FLOOR)
+
+$(LAYOUT_DIR)/finish.stamp: $(LAYOUT_DIR)/eco.odb layout-force
 	@flow/content_stamp.sh $@ $(FINISH_INPUTS) tool=$(LAYOUT_TOOL)
 
 $(LAYOUT_DIR)/gds.stamp: $(LAYOUT_DIR)/final.def layout-force
@@ -49,6 +58,14 @@ $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.stamp
 	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/logs/route.log; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/route.summary.txt
 
+# Hold ends that routing left under the margin at FF get delay cells on the routed design. With
+# none, the ECO database is the route's.
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.stamp
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_RUN) flow/scripts/eco.tcl > $(LAYOUT_DIR)/logs/eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/logs/eco.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/eco.summary.txt
+
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/finish.stamp
 	@mkdir -p $(LAYOUT_DIR)/logs
 	$(LAYOUT_RUN) flow/scripts/finish.tcl > $(LAYOUT_DIR)/logs/finish.log 2>&1 \
@@ -60,6 +77,9 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' \
 	  -r flow/scripts/stream_gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Extracted timing of the route and the ECO, one corner a session as sign-off reads it
+$(foreach stage,route eco,$(eval $(call stage_report,$(stage))))
 
 # One session for each corner. The slow one also writes the views that no corner changes.
 view_session = VIEW_CORNER=$(1) $(LAYOUT_RUN) flow/scripts/views.tcl > $(LAYOUT_DIR)/logs/views.$(1).log 2>&1 \

@@ -17,3 +17,8 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 016,2026-12-20,bcd189e+changes,route,16.0,0.0,2.8,0,0,24632,"run 013's database through routing, GDS and views by make; 2 gcells over the adjusted capacity of M4; one corner a session reads SS setup 23.3 and FF hold -4.1 (scan_in[2] to the head of chain 2); sign-off placement, grid, macros and routing pass"
 017,2026-12-20,47c88a3+changes,route probe,17.8,0.0,5.6,0,0,25099,"hold margin of 20 ps on global routes closes FF hold with one corner a session (0.5) for 7,982 more hold cells; 15 ps still read -4.4; the margin stays at 10 ps"
 019,2026-12-20,be69a54,signoff,11.4,0.0,-6.4,0,0,24632,"first whole sign-off run: 23 checks pass; slack (FF hold on chain heads), ir (4.86%), electrical (port buffers), structure and crossings (configuration), record fail"
+020,2026-12-20,5bfa529+changes,route probe,6.8,0.0,2.6,0,0,24683,"port buffers at placement (354 inputs, 108 outputs) and the spacing-only rules of run 021 on the old grid; readings one corner a session"
+021,2026-12-20,5bfa529+changes,route,31.3,0.0,8.1,0,0,24634,"make views with runs 020 to 023 and the platform's layer table; rule nets 195 um tapered (13,026 before); make measure: 61.5% of nets within 10%, 500 worst ends +24.2 ps; table refitted; sign-off drop 1.81% VDD, 2.32% VSS; readings one corner a session, hold after the ECO"
+022,2026-12-20,5bfa529+changes,ir probe,not measured,not measured,not measured,not measured,not measured,24632,"drop analysis of run 019's database with its sign-off powers and sources; layer by layer and six grids; M7 and M8 at 10.8 um, M9 at 21.6 um and M5 0.216 um wide read 1.76% VDD and 2.08% VSS"
+023,2026-12-20,5bfa529+changes,eco,16.3,0.0,3.1,0,0,24703,"final layout with the fitted layer table; 19 input port ends padded to 17 ps at FF on global routes; ECO found no end under 3 ps; readings one corner a session"
+024,2026-12-20,5bfa529+changes,signoff,14.5,0.0,6.2,0,0,24703,"layout checks of sign-off and power and ir on the final layout: every layout item passes; slack, electrical and ir read FAIL only on pending rows that nothing fails under; drop 1.84% VDD, 2.38% VSS"

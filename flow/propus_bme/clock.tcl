@@ -10,8 +10,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[clock_tree_skew_options $clock_max_skew] -apply_ndr none
 
 # Trunk
-# Clock nets that drive no register run on the upper layers with double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Clock nets that drive no register run on the upper layers with double spacing, at the
+# width that the router keeps, as the scan enable spines do.
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -17,6 +17,7 @@ set route_layer_adjustment {
 # Repair on global routes (ps)
 set route_setup_margin 0
 set route_hold_margin 10
+set route_port_hold_extra 7
 
 # Detailed routing starts only from a design this close to timing (ps, SS setup and FF hold)
 set route_setup_floor -45

@@ -20,7 +20,8 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   source tools/layout_hooks.tcl
 }
 set tracks_file $tech_dir/tracks.tcl
-set layer_rc_file $platform_dir/setRC.tcl
+# Layer RC fitted to this block's extraction (run 021). Extraction keeps the platform's own values.
+set layer_rc_file flow/tech/fitted/layer_rc.tcl
 set cell_lefs [lmap vt $vt_classes {set cell_lef($vt)}]
 set sram_master fakeram7_64x256
 
@@ -59,6 +60,7 @@ set west_pins {config_* core_clk reg_clk core_rst_n reg_rst_n scan_en test_mode}
 
 # Placement
 set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_L
 # The tree of run 012 cost register paths 33 ps (median) to 43 ps (nine in ten), and its own
 # repair won that back. A margin of 35 ps here, tried in run 010, stalled repair on the scan
 # enable paths, which the tree leaves as they are.
@@ -104,3 +106,7 @@ set cts_setup_margin 0
 set cts_hold_margin 5
 set bus_hold_cell HB4xp67_ASAP7_75t_R
 set bus_hold_step 40.0
+
+# Hold cells on single ends, at input ports and in the ECO, with their least delay at FF (ps)
+set hold_delay_cell BUFx2_ASAP7_75t_R
+set hold_delay_step 10.0

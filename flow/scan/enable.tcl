@@ -144,13 +144,15 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_nets]
 
-# Spines and roots carry the long wires, so they run on the upper layers at double width
-create_ndr -name scan_enable_wide -width *2 -spacing *2
+# Spines and roots carry the long wires, so they run on the upper layers at double spacing.
+# The router keeps wide wires at the least width and drops their spacing (run 021), so the
+# rule asks for spacing alone, and estimates take the width that extraction sees.
+create_ndr -name scan_enable_spaced -spacing *2
 set long_nets [concat $spine_nets [lmap net [$block getNets] {
   expr {[string match scan_enable_*root_* [$net getName]] ? [$net getName] : [continue]}
 }]]
 foreach net $long_nets {
-  assign_ndr -ndr scan_enable_wide -net $net
+  assign_ndr -ndr scan_enable_spaced -net $net
 }
 keep_nets_on_layers $enable_spine_layers [get_nets $long_nets]
 

@@ -45,7 +45,7 @@ set new_nets [lmap inst [$block getInsts] {
 }]
 set_dont_touch [get_nets [concat $new_nets [lmap net $spine_nets {$net getName}]]]
 foreach net [lsearch -all -inline $new_nets scan_enable_gate_root_*] {
-  assign_ndr -ndr scan_enable_wide -net $net
+  assign_ndr -ndr scan_enable_spaced -net $net
 }
 keep_nets_on_layers $enable_spine_layers [get_nets scan_enable_gate_root_*]
 puts "scan enable: [llength $gates] clock gates on [llength $leaves] leaves and [llength $roots] roots again"

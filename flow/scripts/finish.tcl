@@ -3,7 +3,7 @@ source flow/lib/layout.tcl
 source flow/propus_bme/setup.tcl
 set_thread_count $thread_count
 read_physical_libraries
-read_db $layout_dir/route.odb
+read_db $layout_dir/eco.odb
 
 check_placement
 save_stage final

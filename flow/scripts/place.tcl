@@ -22,6 +22,11 @@ if {![check_setup -unconstrained_endpoints -verbose]} {
   error "unconstrained endpoints after scan stitching"
 }
 
+# Port buffers
+# They go in once the chains reach their ports, so that scan_in and scan_out get theirs too.
+# The scan enable tree below takes the one on scan_en out again and drives from the pin.
+buffer_ports -buffer_cell $port_buffer
+
 # Legalization
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,4 @@
-# Timing of a placed or clocked design at one corner, and a routing probe of the placed one
+# Timing of a stage at one corner, and a routing probe of the placed design
 source flow/lib/layout.tcl
 source flow/lib/netlist.tcl
 source flow/propus_bme/setup.tcl
@@ -10,7 +10,16 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
 }
-estimate_parasitics -placement
+
+# Routed stages are extracted, with the platform's via resistance, as sign-off reads them
+if {$stage in {route eco}} {
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/reports/$stage.$corner.spef
+  read_spef $layout_dir/reports/$stage.$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Worst ends, then the worst paths in full
 set report $layout_dir/reports/$stage.$corner.timing.rpt

@@ -79,6 +79,27 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Input ports at FF
+# Both corners time the port delays from one register, which FF clocked 6.9 ps later than the FF
+# mean that sign-off counts from in run 016. Input paths are held to a wider margin for that.
+set port_hold_target [expr {$route_hold_margin + $route_port_hold_extra}]
+set port_inputs [get_ports -filter "direction == input" $port_register_ports]
+set port_ends {}
+foreach path [find_timing_paths -path_delay min -from $port_inputs -scene ff -sort_by_slack \
+    -slack_max $port_hold_target -group_path_count 1000 -endpoint_path_count 1] {
+  set pins [get_pins -quiet [get_full_name [get_property $path endpoint]]]
+  if {[llength $pins]} {
+    dict set port_ends [get_full_name $pins] [get_property $path slack]
+  }
+}
+dict for {pin slack} $port_ends {
+  set count [expr {int(ceil(($port_hold_target - $slack) / $hold_delay_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
+  }
+}
+note "input ports: [dict size $port_ends] ends under $port_hold_target ps at FF"
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
@@ -136,17 +157,11 @@ if {[check_antennas] > 0} {
 save_stage route
 
 # Extracted timing before any repair. Extraction drops the router's patches, so it follows the save.
+source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $layout_dir/route.spef
 }
 note_slack routed
-foreach corner {ss ff} {
-  set report $layout_dir/reports/route.$corner.timing.rpt
-  report_checks -corner $corner -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
-  report_checks -corner $corner -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
-  report_checks -corner $corner -path_delay max -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} >> $report
-  report_checks -corner $corner -path_delay min -group_path_count 3 -sort_by_slack >> $report
-}
 report_design_area
