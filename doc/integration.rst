@@ -12,22 +12,24 @@ specified in Propus-BME interface, and the reasons behind the design are in Prop
 plan. These notes collect what the chip needs from the block and what the block needs
 from the chip.
 
-The block has been taken through detailed placement so far (runs/006). It has no clock
-tree, routing or extraction yet, so every timing, power and IR figure below is either
-an estimate from the plan or marked as not measured yet.
+The block has been taken through routing, the ECO stage and the hand-off views, and every
+layout item of sign-off passes on the final layout (run 024). It is not signed off yet,
+because no whole sign-off run has been made on that layout and the layer RC targets of
+the specification are still missed (Propus-BME plan, Layer RC). Each figure below names
+the run that measured it, and every power and IR figure rests on an estimated 5 mW per
+SRAM.
 
 
 Outline and pins
 ================
 
 The core is sized from the synthesized cell area plus the SRAM area at 48% utilization
-with a 4:1 aspect ratio, and the die adds a margin of 2.16 um on every side. With the
-netlist of runs/006 that gives a die of 441.61 by 113.67 um and a core of 437.29 by
-109.35 um. The outline follows the netlist until RTL freeze, which fixes the die area,
-so the chip floorplan should leave some room around the block until then.
+with a 4:1 aspect ratio, and the die adds a margin of 2.16 um on every side. The RTL is
+frozen, and its netlist fixes the die at 441.6 by 113.7 um and the core at 437.2 by
+109.4 um (run 019).
 
 The SRAM row spans 412.5 um, centered on the core, at the core's north edge. The logic
-band under it is 61.32 um high in runs/006, and the west pins are kept beside the band,
+band under it is 61.32 um high (run 006), and the west pins are kept beside the band,
 below the SRAMs' halo.
 
 .. list-table:: Signal pins
@@ -56,7 +58,7 @@ below the SRAMs' halo.
      - 85
      - M4, M6
      - Between the core's south edge and the SRAM halo (y = 2.16 to 63.48 um in
-       runs/006)
+       run 006)
    * - West
      - ``scan_in``, ``scan_out``
      - 16
@@ -64,8 +66,8 @@ below the SRAMs' halo.
      - Same stretch as above, one pair per chain in chain order from the bottom, with
        ``scan_in[n]`` 0.96 um above ``scan_out[n]``
 
-For example, in runs/006 the core's center is at x = 220.81 um, so the north pins lie
-between x = 180.81 and 260.81 um and the south pins between 190.81 and 250.81 um. The
+For example, the core's center is at x = 220.8 um, so the north pins lie between
+x = 180.8 and 260.8 um and the south pins between 190.8 and 250.8 um. The
 pin placer chooses the exact position and layer of each pin inside its stretch, so the
 top should take positions from the LEF rather than from these notes.
 
@@ -78,9 +80,10 @@ routes cross them on M5 to M7. The block uses every layer up to M9 over its whol
 so the chip should plan no routes across it.
 
 There is one supply pair, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps,
-and a mesh on M7, M8 and M9. The supply pins are the M9 straps, which run north to south
-over the full height of the core. Each strap is 1.6 um wide, the VDD and VSS straps of a
-pair are 3.2 um apart center to center, and the pairs repeat every 43.2 um. The exact
+and a mesh of M7 and M8 straps every 10.8 um and M9 straps every 21.6 um. The supply pins
+are the M9 straps, which run north to south over the full height of the core. Each strap
+is 1.6 um wide, the VDD and VSS straps of a pair are 3.2 um apart center to center, and
+the pairs repeat every 21.6 um, which gives 20 pins on each rail (run 022). The exact
 positions are in the LEF.
 
 The top's grid must join the block on these M9 straps. M8 and M9 inside the outline
@@ -88,7 +91,9 @@ belong to the block's mesh, so the top cannot lay its own M8 or M9 straps across
 block. It can continue its M9 straps onto the block's straps at the north and south edges,
 which needs its M9 pitch and offset to line up with the block's, or it can drop onto them
 from a layer above M9. Every VDD strap and every VSS strap should be joined, because the
-IR budget below assumes that the current enters at all of them.
+IR figures below assume that the current enters at all of them. Note that the block's
+analysis feeds each strap along its whole length (run 022), so a top that joins the straps
+only at the north and south edges adds the drop along them to the block's.
 
 
 Clocks
@@ -129,12 +134,39 @@ the fill port means that the fetch unit's fill outputs must settle at the pins w
 410 ps of the ``core_clk`` edge as the average register inside the block sees it. The
 block's clock insertion delay therefore does not appear in the budget. The top's tree
 must balance the block's clock pins against its own registers as if each pin were a sink
-with the block's mean insertion delay behind it. A top that balances to the clock pin
-instead will see that insertion delay come off the budget of every core port. The
-block's insertion delay is not measured yet, because there is no clock tree.
+with the block's mean insertion delay behind it. The arrivals at the registers are as
+follows.
 
-Sign-off also holds the block's port registers within a skew window of that mean, so the
-mean is a fair reference for each of them.
+.. list-table:: Clock arrival at the registers after the pin (runs 013 and 018)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 312 to 349 ps
+     - 189 to 217 ps
+   * - ``reg_clk``
+     - 145 to 157 ps
+     - 84 to 93 ps
+
+The mean of ``core_clk`` at SS is about 330 ps, so a top that balances to the clock pin
+instead will lose about 330 ps of the budget of every core port, which would leave the
+fill port 80 ps of its 410 ps.
+
+Sign-off also holds the block's port registers within 30 ps of that mean, so the mean is
+a fair reference for each of them. On the final layout they sit within -8.7 to +10.1 ps
+of it (run 024).
+
+Every signal port meets a buffer (BUFx2_ASAP7_75t_L) before any logic (run 020). The
+clock ports and ``test_mode`` have none, ``scan_en`` meets the two spine buffers of the
+scan enable tree instead, and ``config_wdata[31:28]`` have no load. Hold repair
+turned a few of the input buffers into delay cells, for example the one on
+``scan_in[7]``. The paths from input ports are padded to 17 ps of hold slack at FF,
+7 ps above the hold margin of the routing stage, because that stage reads both corners
+in one session and sees them 5.4 to 6.3 ps better than sign-off does (run 023). At
+sign-off the worst FF hold slack is no longer on a port path but at an SRAM write data
+pin, with 6.2 ps (run 024).
 
 The block's SDC places its port delays with ``at_mean_arrival``, a procedure that it
 reads from the sign-off command's installation. Before the clock tree it gives a plain
@@ -282,7 +314,7 @@ on ``reg_clk``. The kit's scan flop has a QN output only, so every flop inverts,
 chain of odd length returns its input inverted. The chains are stitched by location
 after global placement and begin and end near the west edge. The reset synchronizers are
 kept off the chains. The lengths and polarities are those of the final netlist. In the
-placed netlist of runs/006 the core chains hold 1,674 or 1,675 flops each and the
+placed netlist of run 006 the core chains hold 1,674 or 1,675 flops each and the
 register chain 305.
 
 .. list-table:: Test pins by mode
@@ -319,35 +351,51 @@ takes ``scan_en`` on its SE pin, so all clocks reach their flops during shift.
 Hand-off views
 ==============
 
-The views below are what ``make`` writes (target ``views``, the default). Today the flow
-ends at detailed placement, so ``make`` writes the synthesized netlist and the placed
-database, and the other views follow once the routing stage is part of the flow.
+The views below are what ``make`` writes (target ``views``, the default). It takes the
+clock tree database through routing, the ECO stage and the finishing stage, and every
+view comes from the final database. The ECO stage adds a delay cell at each end that
+routing left under 3 ps of FF hold, and on the final layout it found none (run 023).
+The views go to ``build/views/`` under the block's name, one session for each corner,
+and the GDS and the final DEF it is streamed from go to ``build/layout/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 14 22 36 28
 
    * - View
+     - File
      - Content
      - Use at the top
    * - GDS
-     - The routed block merged with the SRAM layouts
+     - ``final.gds``
+     - The routed block merged with the standard cell layouts. The SRAM cells are
+       empty, because the kit has no layout for them.
      - Chip GDS merge, DRC and LVS
    * - LEF
+     - ``propus_bme.lef``
      - Outline, signal pins on M4 to M7, supply pins on M9, obstructions
      - Floorplan, power grid, routing
    * - Liberty, SS and FF
+     - ``propus_bme_ss.lib``, ``propus_bme_ff.lib``
      - Timing model of the ports at each corner
      - Chip timing with the block as a macro
    * - Netlist
-     - Verilog of the routed block with stitched scan chains, without taps and fill
+     - ``propus_bme.v``
+     - Verilog of the routed block with stitched scan chains, without taps, fill and
+       decap
      - Chip netlist, equivalence, netlist simulation, scan patterns
    * - SPEF, SS and FF
+     - ``propus_bme_ss.spef``, ``propus_bme_ff.spef``
      - Extracted parasitics of the routed block
      - Flat chip timing
    * - SDC
-     - The functional and shift modes, each sourcing the shared file of both modes
+     - ``propus_bme.sdc``
+     - The functional mode as the views were timed, with propagated clocks and
+       without the driving cells
      - Port budgets and exceptions for chip timing
+
+The shift mode has no view of its own. Its constraints are the block's shift-mode file
+and the file shared by both modes.
 
 Every view that contains SRAM timing rests on the typical-only SRAM model, and every view
 that contains power rests on the 5 mW estimate per SRAM.
@@ -356,18 +404,19 @@ that contains power rests on the 5 mW estimate per SRAM.
 IR drop
 =======
 
-The specification allows 3% static drop per rail, which is 19 mV at 0.63 V. The SRAM
-models carry no power, so each SRAM is taken as 5 mW, an estimate. The plan expects
-about 100 mW in all, of which 50 mW is SRAM, or about 160 mA. These are estimates, and
-the block's static IR drop is not measured yet.
+The specification allows 3% static drop per rail. The SRAM models carry no power, so
+each SRAM is taken as 5 mW, an estimate. With that, sign-off reads 116.5 mW for the
+block and a static drop of 1.84% (12.9 mV) on VDD and 2.38% (16.7 mV) on VSS on the
+final layout (run 024). Both worst points lie in the top row of the center channel.
+Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
 
-The block's own analysis takes the supply as ideal at its M9 pins, and the plan spends
-all 19 mV inside the block (about 6 mV for the M7 to M9 mesh, 7 mV for the straps and
-vias down to M2 and 6 mV for the rails). In the chip the drop of the top's grid to those
-pins adds to the block's, so the two levels must share the 3%. For example, a top grid
-that loses 5 mV to the block's pins leaves the block 14 mV. The block's share must be
-agreed with the chip, and the block's grid is then checked against that share rather
-than the whole limit.
+The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
+drop of the top's grid to those straps adds to the block's, so the two levels must share
+the 3%. As measured, the block leaves the top 1.16 points (about 8 mV) on VDD and
+0.62 points (about 4 mV) on VSS. For example, a top grid that loses 5 mV on VSS to the
+block's pins would take the total over the limit. The block's share must be agreed with
+the chip, and the block's grid is then checked against that share rather than the whole
+limit.
 
 
 Known limitations

@@ -207,9 +207,9 @@ synthesis. The design is neither padded nor cut to meet a figure.
 
 The first synthesis of the full RTL gave 46,702 cells, 12,029 of them registers, and
 7,392 um2 of standard cells at the SS corner (run 006). Mapped on LVT and SLVT with the
-synthesis margin it gives 46,594 cells and 7,391 um2 (run 013), so the planned size is
-corrected to about 47,000 cells after synthesis and about 54,000 after placement, the
-clock tree and hold repair.
+synthesis margin, the frozen RTL gives 46,546 cells and 7,390 um2 (run 019). Placement,
+the clock tree, hold repair and the port buffers bring the final layout to 53,749 cells
+and 8,999 um2, not counting taps, fill and decap (run 024), close to the planned 53,000.
 
 The array width is fixed at 16 columns (``COLUMNS`` in the package). A narrower array
 would need two passes of the spiral per block and its own address path for the
@@ -509,10 +509,29 @@ Only four things cross between the domains: the request R into the core and the
 acknowledge A and ``core_configured`` out of it, each through a two-flop synchronizer,
 and the held registers (264 bits), which the handshake keeps stable while the core may
 copy them, with the one exception given under Configuration handshake.
-Each crossing gets a datapath-only maximum delay of one ``core_clk`` period instead of a
-blanket clock-group exception. For the synchronizers this keeps the first flop's input
-clean, and for the held registers it makes sure the bus settles before R has passed its
-two synchronizer flops.
+Each crossing gets a datapath-only maximum delay instead of a blanket clock-group
+exception. Paths into ``core_clk`` get one ``core_clk`` period, which keeps the first
+synchronizer flop's input clean and makes sure the held registers settle before R has
+passed its two synchronizer flops. Paths into ``reg_clk`` (A, ``core_configured`` and
+``scan_en`` at the register side's SE pins) end at flops that sample on ``reg_clk``, so
+they get one ``reg_clk`` period (run 013).
+
+Clock tree
+----------
+
+Both trees start at their pins on the west edge and are built to a skew bound of 30 ps,
+the window in which sign-off holds the port registers around the mean arrival. The SRAM
+clock pins are sinks of the register tree, and each SRAM is clocked within 13 ps of the
+register that drives its enable (run 012). A separate tap for each SRAM clocked them
+about 100 ps after the latest register (run 011). The trunk runs on M6 and M7 with
+double spacing. It was meant to have double width as well, but the router tapers a wide
+rule to the least width, so the rule now asks for the spacing alone (run 021).
+
+Routing widens the spread of the ``core_clk`` arrivals at SS from 23.7 ps on estimates to
+33.8 ps (run 018), and sign-off reads 35.1 ps of skew on the final layout, where its clock
+checks pass (run 024). The bound thus holds for the tree as built but not after routing.
+The port registers, which the window is for, stay within -8.7 to +10.1 ps of the mean
+(run 024). The insertion delays are given in Propus-BME integration notes, Port budgets.
 
 Resets
 ------
@@ -621,7 +640,8 @@ utilization. We count the utilization as cell area plus macro area over core are
 
 Counting the cells alone over the free area would give a core of about 352 by 88 um,
 narrower than the macro row, which is why the macros are counted. The outline is
-derived again from the first synthesis, and RTL freeze fixes the die area.
+derived again from the first synthesis. The frozen RTL fixes the core at 437.2 by
+109.4 um (run 019).
 
 Macro row
 ---------
@@ -706,14 +726,31 @@ Power grid
 
 There is one supply pair, VDD and VSS. The grid has M1 and M2 rails along the rows,
 straps on M5 and M6 in the logic band, M5 straps over the macros that join the SRAMs' M4
-rails, and a mesh on M7, M8 and M9 above, with the block's supply pins on M9.
+rails, and a mesh on M7, M8 and M9 above, with the block's supply pins on M9. In the
+logic the M5 straps are 0.216 um wide every 5.4 um and the M6 straps 0.288 um every
+10.8 um, while the M5 straps over the SRAMs stay 0.12 um wide. Each rail has an M7 and an
+M8 strap every 10.8 um and a 1.6 um M9 strap every 21.6 um, which gives 20 supply pins on
+each rail.
 
-The expected power is about 100 mW, of which 50 mW is SRAM, with each SRAM taken as
-5 mW (an estimate). At 0.63 V that is about 160 mA. The limit is 3% static drop per
-rail, 19 mV. The block is one level, so the whole limit is its own. We plan about 6 mV
-for the M7 to M9 mesh, 7 mV for the straps and vias down to M2 and 6 mV for the rails,
-with the array, which draws the most current per area, under the densest straps. Every
-IR result rests on the 5 mW SRAM estimate and is marked as an estimate.
+The expected power was about 100 mW, of which 50 mW is SRAM, with each SRAM taken as
+5 mW (an estimate). Sign-off reads 116.5 mW on the final layout (run 024). The limit is
+3% static drop per rail. We planned 19 mV, 3% of 0.63 V, as about 6 mV for the M7 to M9
+mesh, 7 mV for the straps and vias down to M2 and 6 mV for the rails, with the array,
+which draws the most current per area, under the densest straps.
+
+The first grid had M7 and M8 straps every 21.6 um, M9 straps every 43.2 um and 0.12 um M5
+straps in the logic. It dropped 4.20% on VDD and 4.86% on VSS, worst under the next-frame
+SRAMs (run 019), and the mesh took far more than its share. With one layer at a time made
+ideal, the VDD drop fell by 1.25 points for M7, 1.19 for M8, 0.81 for M6, 0.44 for M5, at
+most 0.14 for any via layer and not at all for M9, which sign-off feeds along its whole
+length (run 022). Twice as many M7 and M8 straps moved the worst point into the center
+channel, whose M6 straps stop at the SRAM grids on either side, and the wider M5 straps
+cured that. The final layout drops 1.84% on VDD and 2.38% on VSS, both worst in the top
+row of the center channel (run 024). Sign-off takes these shares of 0.7 V, so they are
+12.9 and 16.7 mV. The final grid's drop was not split by layer, so how it divides against
+the three planned shares is not known. Every IR result rests on the 5 mW SRAM estimate,
+and in the chip the top's drop adds to the block's (Propus-BME integration notes, IR
+drop).
 
 
 Timing risks and margins
@@ -763,9 +800,88 @@ behind them.
      - 450 ps
      - 380 ps
 
-Slack is taken against 834 ps, which is 879 ps less 5% of the period for OCV. The
-stage margins for synthesis, placement and clock tree are set from this block's own runs
-and recorded with them.
+Slack is taken against 834 ps, which is 879 ps less 5% of the period for OCV.
+
+Stage margins
+-------------
+
+Each stage repairs to the margins below, which come from this block's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 48
+
+   * - Stage
+     - Setup
+     - Hold
+     - Reason
+   * - Synthesis
+     - 55 ps
+     - none
+     - Placement took 55 ps from the synthesis estimate of the worst adder tree path
+       before any repair (run 009).
+   * - Placement
+     - 0
+     - none
+     - The clock tree's own repair wins back what the tree costs. A margin of 35 ps
+       stalled repair on the scan enable paths (runs 010 and 012).
+   * - Clock tree
+     - 0
+     - 5 ps
+     - Clock nets are estimated on M5 here and routed on M4 to M7 later (run 012).
+   * - Routing
+     - 0
+     - 10 ps, 17 ps from input ports
+     - A margin of 20 ps cost 7,982 more hold cells (run 017). Input paths get 7 ps
+       more, because they read 5.4 to 6.3 ps better with both corners in one session
+       than sign-off reads them (run 023).
+   * - ECO
+     - none
+     - 3 ps at FF
+     - Sign-off read an SRAM write data end 2.3 ps worse than the routing stage's
+       extraction (runs 019 and 023).
+
+The specification's rule is that no endpoint that meets its stage margin fails routed
+timing by more than 20 ps. On run 018 no endpoint failed routed timing by that much, so
+the rule held with any margin, and it holds again on the final layout (run 024).
+
+Layer RC
+--------
+
+The estimates before routing use a layer RC table fitted to this block's own extraction
+(run 021). Capacitance per um of each layer is fitted against global route length and
+resistance per um against routed length. Via resistance stays at the platform's values,
+because the extraction takes it from the same table.
+
+The specification asks that estimated capacitance falls within 10% of extraction on 90%
+of the routed nets over 20 um, and that the 500 worst setup ends lie within 20 ps of
+their extracted slack. Both targets are still missed on the final layout.
+
+.. list-table:: Estimates on global routes against extraction, final layout (run 021)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Platform table
+     - Fitted table
+   * - Nets over 20 um within 10%
+     - 90%
+     - 60.4%
+     - 63.7%
+   * - Worst 500 ends more than 20 ps apart
+     - 0
+     - 6
+     - 18
+   * - Largest difference of those ends
+     - 20 ps
+     - 21.2 ps
+     - 23.1 ps
+
+We kept the fitted table for its capacitance, although it reads the worst ends about
+2.5 ps more optimistic. No per-layer value can follow the coupling to the neighbors, and
+extracted capacitance on M6 spans 0.128 to 0.245 fF/um (run 018). What remains of the
+slack error is topology. The worst ends are mostly ``SE`` pins, whose scan enable spines
+are routed 18 to 44% longer than their global routes (run 021).
 
 Other risks
 -----------
@@ -778,8 +894,7 @@ Other risks
 * Port budgets count from the mean clock arrival at the block's registers, so the tree's
   insertion delay cancels. The port registers must sit within the sign-off skew window
   of that mean, and the clock trunk runs on M6 and M7 to keep insertion, and its share of
-  OCV, low. The SRAM clock pins hang on the register tree, with a clock tap beside each
-  macro.
+  OCV, low. The SRAM clock pins hang on the register tree (see Clock tree).
 * Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps uncertainty, must
   come within 5% of the period before RTL freeze.
 * LVT is the main threshold, RVT is used for hold and leakage recovery, and SLVT is held
