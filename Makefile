@@ -7,7 +7,7 @@ PYTHON ?= python3
 STAMP := flow/content_stamp.sh
 
 .DEFAULT_GOAL := all
-.PHONY: all views tech tech-check synth eqcheck early ci ci-signoff signoff clean FORCE
+.PHONY: all views tech tech-check synth equivalence early ci ci-signoff signoff clean FORCE
 
 # Sources
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -47,15 +47,15 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@$(STAMP) $@ $(SYNTH_INPUTS) threads=$(THREADS)
 
-# Equivalence of a netlist with the RTL (make eqcheck NETLIST=...)
+# Equivalence of a netlist with the RTL (make equivalence NETLIST=...)
 NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR := $(BUILD)/eqcheck
-EQCHECK_INPUTS := $(NETLIST) $(RTL) $(wildcard tools/eqcheck/*)
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_INPUTS = $(NETLIST) $(RTL) $(EQUIVALENCE_TOOL_FILES)
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ $(EQCHECK_INPUTS) netlist=$(NETLIST)
+$(EQUIVALENCE_DIR)/inputs.stamp: FORCE
+	@$(STAMP) $@ $(EQUIVALENCE_INPUTS) netlist=$(NETLIST)
 
 # Layout stages add themselves to the views
 views: synth
@@ -90,7 +90,7 @@ ci:
 	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function" \
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
-	  "equivalence=$(MAKE) --no-print-directory eqcheck NETLIST=$(LAYOUT_DIR)/place.v" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_DIR)/place.v" \
 	  "scan=$(MAKE) --no-print-directory scan-sim" \
 	  "reset=$(MAKE) --no-print-directory reset-sim reset-sim-netlist" \
 	  "early=signoff run $(CONFIG) --early $(LAYOUT_DIR)/place.def --out $(CI_OUT)/early"
@@ -108,6 +108,6 @@ signoff: views
 	  "measurements=$(MAKE) --no-print-directory measure"
 
 clean::
-	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQCHECK_DIR)
+	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)
 
 FORCE:

@@ -17,10 +17,8 @@ Fix
 
 The placement stage now runs ``buffer_ports`` with BUFx2_ASAP7_75t_L right after the scan
 chains are stitched. By then ``scan_in`` and ``scan_out`` are wired to their chains, so they get
-a buffer too::
-
-  [INFO RSZ-0027] Inserted 357 BUFx2_ASAP7_75t_L input buffers.
-  [INFO RSZ-0028] Inserted 108 BUFx2_ASAP7_75t_L output buffers.
+a buffer too: 357 input and 108 output buffers (the log lines are in
+``tools/logs/020-port-buffers.txt``).
 
 Clock ports and ``test_mode``, which the functional constraints hold at 0, get none. The scan
 enable tree takes the buffer on ``scan_en`` out again and drives its two spines from the pin, so

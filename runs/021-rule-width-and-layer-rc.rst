@@ -10,12 +10,9 @@ for double width and spacing. Estimates took the rule's width and half the resis
 Cause
 =====
 
-The router does not keep a wide rule. Its log of that route says so::
-
-  [WARNING DRT-9973] Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written
-  as taper, without the rule's spacing, since the cuts under them have to be as wide as the metal,
-  or the layer's table of widths lacks theirs.
-  [INFO DRT-9922] 13026 um of the wire of nets with a non-default rule are written as TAPER.
+The router does not keep a wide rule. Its log of that route says that wires of wide rules
+on M2 to M7 keep the least width and lose the rule's spacing, and that 13,026 um of rule
+wire were written as taper (the lines are in ``tools/logs/021-rule-width.txt``).
 
 So the nets lost the extra spacing as well. The router has no setting that makes it keep the
 width, so we dropped the width from both rules and kept the double spacing. The scan enable
