@@ -12,10 +12,10 @@ specified in Propus-BME interface, and the reasons behind the design are in Prop
 plan. These notes collect what the chip needs from the block and what the block needs
 from the chip.
 
-The block has been taken through routing, the ECO stage and the hand-off views, and every
-layout item of sign-off passes on the final layout (run 024). It is not signed off yet,
-because no whole sign-off run has been made on that layout and the layer RC targets of
-the specification are still missed (Propus-BME plan, Layer RC). Each figure below names
+The block has been taken through routing, the ECO stage and the hand-off views, and the
+whole sign-off run passes every check on the final layout (run 026). It is not signed off
+yet, because the layer RC targets of the specification are still missed (Propus-BME
+plan, Layer RC). Each figure below names
 the run that measured it, and every power and IR figure rests on an estimated 5 mW per
 SRAM.
 

@@ -22,3 +22,5 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 022,2026-12-20,5bfa529+changes,ir probe,not measured,not measured,not measured,not measured,not measured,24632,"drop analysis of run 019's database with its sign-off powers and sources; layer by layer and six grids; M7 and M8 at 10.8 um, M9 at 21.6 um and M5 0.216 um wide read 1.76% VDD and 2.08% VSS"
 023,2026-12-20,5bfa529+changes,eco,16.3,0.0,3.1,0,0,24703,"final layout with the fitted layer table; 19 input port ends padded to 17 ps at FF on global routes; ECO found no end under 3 ps; readings one corner a session"
 024,2026-12-20,5bfa529+changes,signoff,14.5,0.0,6.2,0,0,24703,"layout checks of sign-off and power and ir on the final layout: every layout item passes; slack, electrical and ir read FAIL only on pending rows that nothing fails under; drop 1.84% VDD, 2.38% VSS"
+025,2026-12-20,bba4e8d,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off on run 024's layout with --record: 28 checks pass, record fails only on its own pending row; drop 2.38%"
+026,2026-12-20,bba4e8d,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off on run 024's layout after the record: SIGNOFF PASS, 29 checks; the layer RC targets of the project's own scripts stay missed"

@@ -7,11 +7,13 @@ returns the location with the lowest weighted sum of bilateral absolute differen
 block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAMs in a
 4:1 strip.
 
-![Routed layout of propus_bme](runs/016-routed-layout.png)
+![Routed layout of propus_bme](runs/025-final-layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 019) fails on FF hold at the
-scan chain heads, static drop and port buffers; those items are open in
-`signoff/pending` with their figures.
+**Status: not signed off.** The sign-off command passes every check on the final layout
+(run 026), but two of the project's own targets are missed: the layer RC correlation of
+requirement 7, after three attempts (runs 018 and 021). They stand in `signoff/pending`
+with their figures and causes. The figures below come from the layout built by the flow
+of commit bba4e8d, which later commits leave unchanged.
 
 ## Targets and results
 
@@ -19,20 +21,23 @@ Figures come from the runs named beside them; run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 106 cycles per block | 96 | sign-off bench, workload run (019) |
-| Latency without backpressure | at most 109 cycles | 109 | sign-off bench, workload run (019) |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 909 ps, slack ≥ 0 | +11.4 ps | 019 |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | −6.4 ps (3 chain heads) | 019 |
-| reg_clk and shift mode | 10 ns | met (+4,024 ps shift setup at SS) | 019 |
-| SLVT share | at most 35% of instances | 7.3% | 018 |
+| Throughput | at most 106 cycles per block | 96 | 025, bench workload run |
+| Latency without backpressure | at most 109 cycles | 109 | 025, bench workload run |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | 909 ps, slack ≥ 0 | +14.5 ps | 025 |
+| Hold at FF, 10 ps uncertainty, both modes | slack ≥ 0 | +6.2 ps | 025 |
+| reg_clk and shift mode | 10 ns | +4,144 ps shift setup at SS | 025 |
+| Register port | 5 ns on reg_clk | met | 025 |
+| SLVT share | at most 35% of instances | 5.7% | 024 (`make measure`) |
 | Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 018 |
-| Static drop per rail | at most 3% | 4.86% (VSS), 4.20% (VDD) | 019 |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 019 |
-| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 58.4% | 018 |
-| Worst 500 setup ends, estimated against extracted | within 20 ps | 39 ps mean difference | 018 |
-| Stage margins (no endpoint meeting its margin fails routed timing by over 20 ps) | holds | holds | 018 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 019 |
-| Cells | about 50,000 | 46,546 synthesized, 53,218 placed | 019 |
+| Static drop per rail, SRAMs at 5 mW | at most 3% | 2.38% (VSS), 1.84% (VDD) | 025 |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 025 |
+| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 63.7% | 021 |
+| 500 worst setup ends, estimated against extracted | within 20 ps | 18 ends over, worst 23.1 ps | 021 |
+| Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 024 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 025 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 99.3%, 100%, 100% | 025 |
+| Cells | about 50,000 | 46,546 synthesized, 53,749 placed | 025 |
+| Power, workload run | about 100 mW planned | 116.5 mW, 81.3 mW of it SRAM (estimate) | 025 |
 
 ## RTL freeze
 
@@ -41,6 +46,8 @@ and SLVT, it gives 46,546 standard cells with 7,390 um² of area, and the ten SR
 occupy 15,561 um² by their outline (run 019's synthesis). At 48% starting utilization and a 4:1 outline
 the core is 437.2 x 109.4 um (47,812 um²) and the die 441.6 x 113.7 um (50,192 um²).
 From here on an RTL change needs a reason from a report, a review or a failing test.
+The die area is the figure for the goal on `die_area_um2` that the specification's limits
+take at RTL freeze.
 
 ## Use
 
