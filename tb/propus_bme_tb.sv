@@ -1222,6 +1222,145 @@ module propus_bme_tb;
              vectors.size(), shortest);
   endtask
 
+  // Tile stacks across blocks. A row of zero vectors ends at bx 479, whose last leg runs
+  // along oy = -4, and the next row starts at bx 0 after a full band reload. Then two pairs
+  // of blocks in which the first step of the second block needs, in four banks, the very
+  // word that the block before read last there: once across a row reload, where the
+  // kept word holds the old row's pixels, and once inside a row, where the previous-frame
+  // word is still good but the next-frame word moves with bx mod 8.
+  task automatic test_tile_tags();
+    scene first_row;
+    scene second_row;
+    logic [39:0] vectors[$];
+
+    first_row = new(TEXTURE, 32'hb00b, 2, -1, 3);
+    second_row = new(TEXTURE, 32'hb00c, -3, 2, 3);
+    for (int bx = 472; bx < 480; bx++) vectors.push_back(make_vector(0, 0, bx, 20));
+    run_row(first_row, vectors, SEQUENTIAL, 1'b0);
+    vectors.delete();
+    for (int bx = 0; bx < 4; bx++) vectors.push_back(make_vector(0, 0, bx, 21));
+    run_row(second_row, vectors, SEQUENTIAL, 1'b0);
+
+    // Across a row reload
+    vectors.delete();
+    for (int bx = 476; bx < 479; bx++) vectors.push_back(make_vector(6, -4, bx, 30));
+    vectors.push_back(make_vector(-88, -48, 479, 30));
+    run_row(first_row, vectors, SEQUENTIAL, 1'b0);
+    vectors.delete();
+    vectors.push_back(make_vector(-32, -56, 0, 31));
+    for (int bx = 1; bx < 3; bx++) vectors.push_back(make_vector(-6, 4, bx, 31));
+    run_row(second_row, vectors, SEQUENTIAL, 1'b0);
+
+    // Inside a row, from bx mod 8 = 7 to 0
+    vectors.delete();
+    for (int bx = 5; bx < 10; bx++)
+      vectors.push_back((bx == 7) ? make_vector(-88, -48, bx, 32) : (bx == 8) ? make_vector(-32, -56, bx, 32) :
+                        make_vector(4, 2, bx, 32));
+    run_row(second_row, vectors, SEQUENTIAL, 1'b0);
+    drain();
+  endtask
+
+  // Fast pans. Half vectors of -44 and +44 across a row, with each block's columns sent
+  // after the vector before and the frames alternating, must keep one block per 106
+  // cycles and a latency of 109. The same pan with columns sent ahead, once vector m - 2
+  // is taken, is then run for its rate, which the fetch unit obligations say is lower.
+  // +pan_order=ahead applies the rate check to that order instead.
+  task automatic test_pan();
+    scene source;
+    logic [39:0] vectors[$];
+    int first;
+    int order;
+    string order_name;
+    longint gap;
+    longint longest;
+
+    order = SEQUENTIAL;
+    if ($value$plusargs("pan_order=%s", order_name) && order_name == "ahead") order = AHEAD;
+    min_latency = 1 << 30;
+    max_latency = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      source = new(TEXTURE, 32'hc00c + pass, pass ? 44 : -44, pass ? -5 : 6, 2);
+      vectors.delete();
+      for (int index = 0; index < 12; index++)
+        vectors.push_back(make_vector(pass ? 88 + index % 2 : -88 - index % 2, pass ? -10 : 12, 300 + index, 50 + pass));
+      first = accept_cycles.size();
+      run_row(source, vectors, order, 1'b0);
+      wait_accepted(next_block);
+      longest = 0;
+      for (int index = first + 2; index < accept_cycles.size(); index++) begin
+        gap = accept_cycles[index] - accept_cycles[index - 1];
+        if (gap > longest) longest = gap;
+      end
+      $display("pan of %0d across: at most %0d cycles between blocks", pass ? 44 : -44, longest);
+      if (longest > 106) fail($sformatf("pan of %0d across: %0d cycles between blocks, more than 106", pass ? 44 : -44, longest));
+    end
+    drain();
+    if (min_latency != 109 || max_latency != 109)
+      fail($sformatf("latency from %0d to %0d cycles, expected 109", min_latency, max_latency));
+
+    // Columns sent ahead, for the record
+    source = new(TEXTURE, 32'hc00e, -44, 6, 2);
+    vectors.delete();
+    for (int index = 0; index < 8; index++) vectors.push_back(make_vector(-88, 12, 320 + index, 52));
+    first = accept_cycles.size();
+    run_row(source, vectors, AHEAD, 1'b0);
+    drain();
+    longest = 0;
+    for (int index = first + 2; index < accept_cycles.size(); index++) begin
+      gap = accept_cycles[index] - accept_cycles[index - 1];
+      if (gap > longest) longest = gap;
+    end
+    $display("pan of -44 across with columns sent ahead: at most %0d cycles between blocks", longest);
+  endtask
+
+  // Output room. refined_ready is low from before the first result until long after the
+  // second has arrived, so both wait at the output. The second vector must still be taken
+  // 96 cycles after the first, the third only after the first result has left, and both
+  // results must come out in order. The monitor fails initial_ready whenever two results
+  // are outstanding.
+  task automatic test_result_room();
+    scene source;
+    logic [39:0] vectors[$];
+    longint first_out;
+    int first;
+    int vectors_before;
+    int results_before;
+
+    source = new(TEXTURE, 32'hd00d, 5, 3, 2);
+    for (int index = 0; index < 6; index++) vectors.push_back(near_vector(source, 4, 140 + index, 7));
+    first = accept_cycles.size();
+    vectors_before = vectors_accepted;
+    results_before = results_transferred;
+    ready_percent = 0;
+    fork
+      run_row(source, vectors, SEQUENTIAL, 1'b0);
+      begin
+        wait_accepted(vectors_before + 2);
+        while (cycle < accept_cycles[first] + 320) @(negedge core_clk);
+        if (results_transferred != results_before) fail("bench: a result left while refined_ready was low");
+        if (vectors_accepted != vectors_before + 2)
+          fail($sformatf("%0d vectors taken with two results waiting at the output", vectors_accepted - vectors_before));
+        if (refined_valid !== 1'b1) fail("refined_valid low with two results waiting");
+        ready_percent = 100;
+        while (results_transferred == results_before) @(negedge core_clk);
+        first_out = cycle;
+      end
+    join
+    drain();
+    if (accept_cycles[first + 1] - accept_cycles[first] != FRONT_CYCLES)
+      fail($sformatf("second vector taken %0d cycles after the first, expected %0d", accept_cycles[first + 1] - accept_cycles[first],
+                     FRONT_CYCLES));
+    if (accept_cycles[first + 2] <= first_out)
+      fail($sformatf("third vector taken in cycle %0d, before the first result left in cycle %0d", accept_cycles[first + 2],
+                     first_out));
+    for (int index = first + 3; index < accept_cycles.size(); index++)
+      if (accept_cycles[index] - accept_cycles[index - 1] > 106)
+        fail($sformatf("block %0d taken %0d cycles after the one before, with refined_ready high", index,
+                       accept_cycles[index] - accept_cycles[index - 1]));
+    $display("result room: vectors in cycles %0d and %0d, first result out in cycle %0d, third vector in cycle %0d",
+             accept_cycles[first], accept_cycles[first + 1], first_out, accept_cycles[first + 2]);
+  endtask
+
   task automatic test_random();
     scene source;
     logic [39:0] vectors[$];
@@ -1313,15 +1452,27 @@ module propus_bme_tb;
 
     case (test_name)
       "workload": test_workload();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_result_room();
+      end
       "frame_order": test_frame_order();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "weights": test_weights();
       "fill_ahead": test_fill_ahead();
-      "alignments": test_alignments();
+      "alignments": begin
+        test_alignments();
+        test_tile_tags();
+      end
       "registers": test_registers();
-      "fill_hold": test_fill_hold();
+      "fill_hold": begin
+        test_fill_hold();
+        test_pan();
+      end
+      "tile_tags": test_tile_tags();
+      "pan": test_pan();
+      "result_room": test_result_room();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
