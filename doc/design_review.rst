@@ -8,6 +8,10 @@ hand and against the kit's views, recomputed its budgets and ran no flow, and th
 reported only faults they could show. Every fix below is in Propus-BME plan and
 Propus-BME interface.
 
+A second reading of the plan against the requirements, again by hand, gave R16 to R18.
+Each was then run as a directed bench run on the design as it stood, which already
+handled all three.
+
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
 the ports, so the runs against the reference model catch a wrong pixel only where it
@@ -142,8 +146,9 @@ changes the result. Distinct band content makes that likely, not certain.
        input.
      - Minor
      - Figures corrected in the plan. Each write bus is hold-fixed once at its driver.
-     - Open: routed FF hold is -6.4 ps on three scan chain heads (run 019). The SRAM
-       inputs meet hold, with the write buses fixed once at their drivers.
+     - Routed FF hold is +6.2 ps in both modes at sign-off (run 026). Run 019 missed it
+       by 6.4 ps on two scan chain heads and one SRAM write data pin, which the port
+       buffers and the ECO stage mended (runs 020 and 023).
    * - R15
      - Found after the review, by working the handshake through: a register reset
        during an update dropped the request and changed the held words at the same
@@ -154,6 +159,46 @@ changes the result. Distinct band content makes that likely, not certain.
        which holds while ``core_clk`` runs at least four times faster than ``reg_clk``.
      - Not observable in simulation, which takes all old or all new values. Bench run
        ``reg_reset`` passes with a block taken between the reset and the copy (run 019).
+   * - R16
+     - Tile tags outlived a band reload. A row of zero vectors ends at x = 7664, whose
+       last leg runs along oy = -4, and the next row starts at x = 0. Nothing in the
+       plan cleared the tags, so a first read that matched a kept tile took the old
+       row's pixels. The next group's word offset also moves with bx mod 8, so even
+       inside a row the two groups' hits could differ.
+     - Serious
+     - Already in the design: both groups share one set of tags, and every block's step
+       0 reads each bank it needs and clears the rest.
+     - The ``tile_tags`` part of bench run ``alignments`` passes (run 027). It runs that
+       row end and reload, which in the design's stored coordinates keeps no matching
+       word, and then two block pairs in which four banks of the second block's step 0
+       want the word kept from the block before, once across a reload and once from bx
+       mod 8 = 7 to 0. With the clearing taken out it fails on both pairs, while
+       ``workload``, ``random`` and the rest of ``alignments`` still pass.
+   * - R17
+     - Block m's columns, sent as soon as vector m - 2 was accepted, land in block m -
+       2's range and wait in the fill register until its E98. ``initial_ready`` stays
+       low meanwhile, so vector m - 1 and every later one came about 180 cycles apart,
+       6.1 M blocks/s against 7.78 M.
+     - Serious
+     - Already in the specification: a held fill waits in the fill register, and the
+       fetch unit sends block m's columns after vector m - 1 to keep the rate. Sending
+       them earlier stays legal and only costs rate.
+     - The ``pan`` part of bench run ``fill_hold`` passes (run 027), at half vectors of
+       -44 and +44 across, with 96 cycles between blocks and a latency of 109. The
+       columns sent ahead give 180 cycles, and the rate check fails on that order
+       (``+pan_order=ahead``).
+   * - R18
+     - One result register could not hold the result of block m and reserve room for
+       block m + 1, which is due at E96 to E106, before m's result arrives at E108. With
+       ``refined_ready`` low from E108 past E214, m + 1's result would overwrite m's.
+       Waiting for m to leave instead would miss the 106-cycle budget.
+     - Serious
+     - Already in the design: a two-entry output queue, and ``initial_ready`` counts the
+       results waiting plus the blocks accepted whose result has not yet arrived.
+     - The ``result_room`` part of bench run ``backpressure`` passes (run 027), with
+       ``refined_ready`` low from before the first result until 320 cycles after the
+       first vector. Run alone, it fails on one result register and on two entries
+       without the reservation, as do the longer stalls of the run's first part.
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64
@@ -165,5 +210,5 @@ per block with the frames alternating, the array's cell estimate, IR drop at abo
 160 mA, the direction-select fanout with 32 copies, the tree and compare stage delays,
 the room for pins on the north edge, and the scan port budgets.
 
-Since the review, the micro-architecture clears the tile-stack tags at each block's
-step 0, so no gap is needed between blocks and the spare of R12 is exactly 10 cycles.
+Because the tile-stack tags are cleared at each block's step 0 (R16), no gap is needed
+between blocks and the spare of R12 is exactly 10 cycles.

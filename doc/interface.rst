@@ -591,9 +591,10 @@ and the next block along the row needs two more, columns 2b + 8 and 2b + 9.
 * **Columns of block m.** Block m's two new tile columns (2b + 6 and 2b + 7 for its b),
   all rows of both frames, are sent after vector m - 2 has been taken and before vector
   m is offered. To keep the rate, they are sent after vector m - 1 has been taken, with
-  the frames alternating tile by tile. Sent between vectors m - 2 and m - 1, they are held
-  while block m - 2 searches, and ``initial_ready`` stays low meanwhile, which delays
-  vector m - 1.
+  the frames alternating tile by tile. Sent between vectors m - 2 and m - 1, they are
+  taken but held in the fill register while block m - 2 searches, and ``initial_ready``
+  stays low until they are written, which delays vector m - 1. Blocks then come 180
+  cycles apart, 6.1 M blocks/s, whatever the vectors.
 * **Row reload.** The reload for a new block row starts only after the row's last vector
   has been taken. Fills into columns that taken blocks still read are held by the
   engine.

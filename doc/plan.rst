@@ -278,7 +278,9 @@ taking another away. The front needs six edges because the window base, the bank
 addresses, the SRAM, the tile stack and the 200 um route to the array each take one
 (see Timing risks). ``initial_ready`` is high only when a vector can enter the front at
 once and its result will find room in the two-entry output queue, so waiting never
-counts into the latency.
+counts into the latency. One result register would not do. The next vector is due at
+E96, before this block's result reaches the output at E108, so the room for both results
+is reserved when each vector is accepted.
 
 
 Throughput
@@ -295,7 +297,9 @@ The spare covers the rest of the work that competes for the vector port:
   right after the current vector with the frames alternating, they are all written by
   about E88, because the search reads a bank in fewer than a quarter of the slots.
   Sending all tiles of one frame first takes about 106 cycles, because then only one
-  write queue drains.
+  write queue drains. Sent one vector earlier, they fall in the range of the block
+  still searching, wait in the fill register until its E98 and hold back the vector
+  between, which costs most of the rate (Propus-BME interface, Fetch unit obligations).
 * A configuration copy holds ``initial_ready`` low for a cycle or two.
 * At the start of a block row the band is reloaded. The first block reads 14 tile
   columns, which is 560 fills at one per cycle. A row of 480 blocks then takes about
@@ -383,7 +387,10 @@ Each aligner keeps, for each of its five banks, the last word read and the tile 
 from (stored tx and ty). A step reads a bank only when the tile it needs is not the one
 held. This happens on the first move of a spiral leg and when the window crosses a tile
 boundary. The tags are cleared at every block's step 0, because fills may have changed
-tiles between blocks.
+tiles between blocks and a band reload changes all of them. Both groups share one set of
+tags, kept as previous-frame words. The next group's word offset moves with bx mod 8, so
+a tag is good only within its own block, and clearing at step 0 also keeps the two
+groups' reads identical.
 
 The tag matters. A rule of the form "read only on entering a new tile row or column"
 fails on the zero vector at band column 48. The L2 leg replaces banks 3 and 4 with
