@@ -24,3 +24,4 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 024,2026-12-20,5bfa529+changes,signoff,14.5,0.0,6.2,0,0,24703,"layout checks of sign-off and power and ir on the final layout: every layout item passes; slack, electrical and ir read FAIL only on pending rows that nothing fails under; drop 1.84% VDD, 2.38% VSS"
 025,2026-12-20,bba4e8d,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off on run 024's layout with --record: 28 checks pass, record fails only on its own pending row; drop 2.38%"
 026,2026-12-20,bba4e8d,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off on run 024's layout after the record: SIGNOFF PASS, 29 checks; the layer RC targets of the project's own scripts stay missed"
+027,2026-12-20,d4ecff5,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off with the directed bench parts for tile tags, fast pans and output room: SIGNOFF PASS, 29 checks; the layer RC targets stay missed"

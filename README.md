@@ -10,7 +10,7 @@ block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAM
 ![Routed layout of propus_bme](runs/025-final-layout.png)
 
 **Status: not signed off.** The sign-off command passes every check on the final layout
-(run 026), but two of the project's own targets are missed: the layer RC correlation of
+(runs 026 and 027), but two of the project's own targets are missed: the layer RC correlation of
 requirement 7, after three attempts (runs 018 and 021). They stand in `signoff/pending`
 with their figures and causes. The figures below come from the layout built by the flow
 of commit bba4e8d, which later commits leave unchanged.
@@ -35,7 +35,7 @@ Figures come from the runs named beside them; run records are in `runs/`.
 | 500 worst setup ends, estimated against extracted | within 20 ps | 18 ends over, worst 23.1 ps | 021 |
 | Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 024 |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 025 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 99.3%, 100%, 100% | 025 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 99.3%, 100%, 100% | 027 |
 | Cells | about 50,000 | 46,546 synthesized, 53,749 placed | 025 |
 | Power, workload run | about 100 mW planned | 116.5 mW, 81.3 mW of it SRAM (estimate) | 025 |
 
