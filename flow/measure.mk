@@ -47,12 +47,15 @@ measure-clocks:
 	  $(call measure_session,MEASURE_STAGE=$(stage) MEASURE_CORNER=$(corner),clocks,clocks.$(stage).$(corner)) && )) true
 	@cat $(MEASURE_DIR)/clocks.cts.ss.txt $(MEASURE_DIR)/clocks.$(MEASURE_ROUTED_STAGE).ss.txt
 
-# Estimated against extracted parasitics of the routed design with the flow's layer RC table
+# Estimated against extracted parasitics of the routed design with the flow's layer RC table, and
+# the best share that any per-layer table could reach on the same nets
 measure-rc:
 	@mkdir -p $(MEASURE_LOGS)
-	@rm -rf $(MEASURE_DIR)/rc $(MEASURE_DIR)/rc.summary.txt
+	@rm -rf $(MEASURE_DIR)/rc $(MEASURE_DIR)/rc.summary.txt $(MEASURE_DIR)/rc.bound.txt
 	@$(call measure_session,MEASURE_STAGE=$(MEASURE_ROUTED_STAGE),rc_correlation,rc_correlation); \
-	  status=$$?; cat $(MEASURE_DIR)/rc.summary.txt; exit $$status
+	  status=$$?; cat $(MEASURE_DIR)/rc.summary.txt; \
+	  tclsh flow/measure/layer_rc_bound.tcl $(MEASURE_DIR)/rc $(MEASURE_DIR)/rc.bound.txt && cat $(MEASURE_DIR)/rc.bound.txt \
+	  || status=1; exit $$status
 
 # Layer RC table fitted to the data of measure-rc, and the same comparison with it. The setup names
 # this table, so a new fit rebuilds every layout stage.
