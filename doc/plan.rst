@@ -886,7 +886,10 @@ their extracted slack. Both targets are still missed on the final layout.
 
 We kept the fitted table for its capacitance, although it reads the worst ends about
 2.5 ps more optimistic. No per-layer value can follow the coupling to the neighbors, and
-extracted capacitance on M6 spans 0.128 to 0.245 fF/um (run 018). What remains of the
+extracted capacitance on M6 spans 0.128 to 0.245 fF/um (run 018). Even given the routed
+lengths themselves, one value per layer puts only 45.6% of the nets that run mostly on one
+layer within 10% of extraction, so a table of this form would need 98.8% of the other nets
+within 10% to reach 90% (run 028). What remains of the
 slack error is topology. The worst ends are mostly ``SE`` pins, whose scan enable spines
 are routed 18 to 44% longer than their global routes (run 021).
 
