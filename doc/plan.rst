@@ -891,7 +891,10 @@ lengths themselves, one value per layer puts only 45.6% of the nets that run mos
 layer within 10% of extraction, so a table of this form would need 98.8% of the other nets
 within 10% to reach 90% (run 028). What remains of the
 slack error is topology. The worst ends are mostly ``SE`` pins, whose scan enable spines
-are routed 18 to 44% longer than their global routes (run 021).
+are routed 18 to 44% longer than their global routes (run 021). Without their spacing rule
+the spines follow their global routes, but the tree's upper nets see less coupling than the
+table assumes, and the worst ends then read 24.5 ps pessimistic on average, so the rule
+stays (run 029).
 
 Other risks
 -----------

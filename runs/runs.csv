@@ -26,3 +26,4 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 026,2026-12-20,bba4e8d,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off on run 024's layout after the record: SIGNOFF PASS, 29 checks; the layer RC targets of the project's own scripts stay missed"
 027,2026-12-20,d4ecff5,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off with the directed bench parts for tile tags, fast pans and output room: SIGNOFF PASS, 29 checks; the layer RC targets stay missed"
 028,2026-12-20,86f540f+changes,measure,16.3,0.0,not measured,0,0,24703,"best share of any per-layer capacitance table on the final layout, given routed lengths: 45.6% of the 1,219 nets that run mostly on one layer within 10%"
+029,2026-12-20,15efdcd+changes,route,17.9,0.0,1.5,0,0,not measured,"scan enable spines and roots without the spacing rule, rebuilt from placement: spines follow their global routes, but the worst 500 ends read 24.5 ps pessimistic on average (397 over 20 ps); not adopted"
