@@ -10,13 +10,14 @@ block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAM
 ![Routed layout of propus_bme](runs/025-final-layout.png)
 
 **Status: not signed off.** The sign-off command passes every check on the final layout
-(runs 026 and 027), but two of the project's own targets are missed: the layer RC correlation of
-requirement 7, after three attempts (runs 018 and 021). They stand in `signoff/pending`
-with their figures and causes. Given the routed lengths themselves, one capacitance per
-layer puts only 45.6% of the nets that run mostly on one layer within 10% of extraction,
-so any per-layer table would need 98.8% of the other nets within 10% to reach the target
-(run 028). The figures below come from the layout built by the flow of commit bba4e8d,
-which later commits leave unchanged.
+(runs 026 and 027), but two of the project's own targets are missed: the layer RC
+correlation of requirement 7, after three attempts (runs 018 and 021) and a fourth on
+its slack part (run 029). They stand in `signoff/pending` with their figures and causes.
+Given the routed lengths themselves, one capacitance per layer puts only 45.6% of the
+nets that run mostly on one layer within 10% of extraction, so any per-layer table would
+need 98.8% of the other nets within 10% to reach the target (run 028). The figures below
+come from the layout built by the flow of commit bba4e8d, which later commits leave
+unchanged.
 
 ## Targets and results
 
