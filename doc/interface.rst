@@ -594,7 +594,7 @@ and the next block along the row needs two more, columns 2b + 8 and 2b + 9.
   the frames alternating tile by tile. Sent between vectors m - 2 and m - 1, they are
   taken but held in the fill register while block m - 2 searches, and ``initial_ready``
   stays low until they are written, which delays vector m - 1. Blocks then come 180
-  cycles apart, 6.1 M blocks/s, whatever the vectors.
+  cycles apart, 6.1 M blocks/s, whatever the vectors (bench run ``fill_hold``, run 027).
 * **Row reload.** The reload for a new block row starts only after the row's last vector
   has been taken. Fills into columns that taken blocks still read are held by the
   engine.
