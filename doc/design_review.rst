@@ -172,8 +172,9 @@ changes the result. Distinct band content makes that likely, not certain.
        row end and reload, which in the design's stored coordinates keeps no matching
        word, and then two block pairs in which four banks of the second block's step 0
        want the word kept from the block before, once across a reload and once from bx
-       mod 8 = 7 to 0. With the clearing taken out it fails on both pairs, while
-       ``workload``, ``random`` and the rest of ``alignments`` still pass.
+       mod 8 = 7 to 0. With the clearing taken out it fails on both pairs, and so do the
+       older runs ``fill_ahead``, ``fill_hold`` and ``random`` with seed 2, while the
+       rest of ``alignments`` passes.
    * - R17
      - Block m's columns, sent as soon as vector m - 2 was accepted, land in block m -
        2's range and wait in the fill register until its E98. ``initial_ready`` stays

@@ -29,9 +29,12 @@ alone, since all three pass.
        reservation: ``initial_ready`` with two results outstanding
 
 The broken copies were made by hand in a scratch folder and are not part of the project.
-With the tag clearing taken out, the runs ``workload``, ``random`` (both seeds) and the
-rest of ``alignments`` still passed, so no earlier run showed that fault. The room copies
-also fail the first part of ``backpressure``, whose stalls are longer.
+With the tag clearing taken out, all twelve runs were then run. The older runs
+``fill_ahead``, ``fill_hold`` and ``random`` with seed 2 fail as well, so the fault was
+already caught. ``workload``, ``backpressure``, ``frame_order``, ``core_reset``,
+``reg_reset``, ``weights``, ``registers``, ``random`` with seed 1 and the rest of
+``alignments`` pass. The room copies also fail the first part of ``backpressure``, whose
+stalls are longer.
 
 Both simulators give the same lines, for example::
 
