@@ -1,6 +1,6 @@
-=======================================================
+==========================================================
 027: directed bench parts and sign-off on the same layout
-=======================================================
+==========================================================
 
 Three cases from a second reading of the plan (R16 to R18 in Propus-BME design review)
 were turned into directed parts of existing bench runs, because the sign-off command takes
