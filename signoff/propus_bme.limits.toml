@@ -1,11 +1,13 @@
 # Propus-BME: the specification's targets for the one level, propus_bme.
-# Outline (goal on die_area_um2) joins at RTL freeze.
+# Modes: func (scan_en and test_mode low), shift (both high), capture (test_mode
+# high, scan_en free, both clocks at the tester rate).
 
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that.
-cells = 100000
+# Planned size is about 50,000 cells. Sign-off allows 1.5 times this setting,
+# so 66,700 puts the ceiling at twice the plan, about 100,000.
+cells = 66700
 
 [limits]
 ir_drop_pct = 3.0
@@ -27,13 +29,13 @@ uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "core_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "reg_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
@@ -57,27 +59,35 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.360]
 
-# Register port, both modes
+# Register port, every mode
 
 [[timing.port]]
 name = ["config_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Scan ports, both modes
+# Scan ports in every mode. scan_en is held by case analysis in func and shift,
+# so its budget binds in capture, where it switches at the tester rate.
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Functional ports during scan shift
+# Resets in the test modes, where the bypass makes them data inputs
+
+[[timing.port]]
+name = ["core_rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+
+# Functional ports in the test modes
 
 [[timing.port]]
 name = ["fill_*", "initial_*", "refined_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
@@ -98,3 +108,10 @@ max = 106
 [[goal]]
 figure = "bench_latency_cycles"
 max = 109
+
+# Outline at RTL freeze: 4:1 at 48% starting utilization (7,390 um2 of synthesized
+# cells and 15,561 um2 of SRAM give a 437.2 x 109.4 um core and a 441.6 x 113.7 um die)
+
+[[goal]]
+figure = "die_area_um2"
+max = 50200
