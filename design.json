@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/propus_bme/setup.tcl",
     "sdc": [
-      "constraints/propus_bme.func.sdc"
+      "constraints/propus_bme.implementation.sdc"
     ]
   },
   "goal": {

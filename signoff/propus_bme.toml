@@ -21,6 +21,10 @@ sdc = ["constraints/propus_bme.func.sdc"]
 name = "shift"
 sdc = ["constraints/propus_bme.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/propus_bme.capture.sdc"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
