@@ -124,7 +124,30 @@ if {$sdc_mode eq "implementation"} {
 }
 
 # Resets
-if {$sdc_mode eq "func"} {
+if {!$at_speed} {
+    # In the test modes the bypass makes each reset pin a data input of its domain, with its hold check
+    set_input_delay {*}$core_outside -max $core_half [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$reg_outside -max $reg_half [get_ports reg_rst_n]
+    set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+    # The synchronizer stages drive only the bypass's unselected input in these modes, so their
+    # recovery and removal checks time nothing that is used
+    set_false_path -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.*]
+    # The register side's synchronizer, as above
+    set_false_path -from [get_ports reg_rst_n] -to [get_cells u_reg_reset_sync.*]
+    # Through the bypass each reset pin also gates its domain's readies, valids, acknowledge and read data on
+    # the way to their ports, and the two half-period budgets leave such a path no time. The tester changes a
+    # reset pin only in a cycle in which it strobes no functional output, so these paths get a second test cycle.
+    set core_gated [get_ports {fill_ready initial_ready refined_valid}]
+    set reg_gated [get_ports {config_ack config_rdata[*]}]
+    set_multicycle_path 2 -setup -from [get_ports core_rst_n] -to $core_gated
+    # The hold check stays at the launch edge
+    set_multicycle_path 1 -hold -from [get_ports core_rst_n] -to $core_gated
+    # Register-side reset through the acknowledge and read data, as above
+    set_multicycle_path 2 -setup -from [get_ports reg_rst_n] -to $reg_gated
+    # The hold check stays at the launch edge
+    set_multicycle_path 1 -hold -from [get_ports reg_rst_n] -to $reg_gated
+} else {
     # The resets are asynchronous, so their bounds count from the pin and not from a clock arrival
     set_input_delay -clock core_clk 0 [get_ports core_rst_n]
     set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
@@ -136,19 +159,6 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from [get_ports core_rst_n]
     # reg_rst_n is asynchronous in operation, so it has no hold check
     set_false_path -hold -from [get_ports reg_rst_n]
-} else {
-    # In the test modes the bypass makes each reset pin a data input of its domain, with its hold check
-    set reset_delay [expr {$sdc_mode eq "implementation" ? 0 : $core_half}]
-    set_input_delay {*}$core_outside -max $reset_delay [get_ports core_rst_n]
-    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-    set_input_delay {*}$reg_outside -max [expr {$sdc_mode eq "implementation" ? 0 : $reg_half}] [get_ports reg_rst_n]
-    set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
-}
-if {$sdc_mode eq "implementation"} {
-    # The flow closes the functional bound from the pin as well, which also covers the bypass
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-    # The functional bound of reg_rst_n, as above
-    set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 }
 
 # Crossings between core_clk and reg_clk
