@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/propus_bme.v
-LAYOUT_SDC ?= constraints/propus_bme.func.sdc
+LAYOUT_SDC ?= constraints/propus_bme.implementation.sdc
 TECH_DIR ?= flow/tech/generated
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC TECH_DIR CHECK_DEF

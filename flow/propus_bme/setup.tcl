@@ -74,20 +74,17 @@ set register_clock reg_clk
 set scan_column_width 10.0
 
 # Scan enable tree
-set enable_spine_pitch 140.0
-set enable_spine_layers M6-M7
-set enable_spine_buffer BUFx24_ASAP7_75t_L
+# scan_en has half of the 10 ns test period, so the tree is sized for slew and fanout alone.
+set enable_trunk_pitch 140.0
+set enable_trunk_buffer BUFx6f_ASAP7_75t_L
 set enable_tap_pitch 50.0
-set enable_root_buffer BUFx12f_ASAP7_75t_L
+set enable_root_buffer BUFx4_ASAP7_75t_L
 set enable_root_loads 16
-set enable_branch_buffer BUFx8_ASAP7_75t_L
+set enable_branch_buffer BUFx4_ASAP7_75t_L
 set enable_branch_loads 12
-set enable_leaf_buffer BUFx6f_ASAP7_75t_L
+set enable_leaf_buffer BUFx3_ASAP7_75t_L
 set enable_leaf_loads 24
 set enable_leaf_span 12.0
-set enable_gate_leaf_buffer BUFx6f_ASAP7_75t_L
-set enable_gate_loads 4
-set enable_gate_span 15.0
 
 # Clock trees
 # Clock wires are estimated at M5, as the platform's value of 51 ohm/um is far above M5's 19.

@@ -1,4 +1,4 @@
-# Parts of the scan enable tree, shared by the placement and clock tree stages
+# Parts of the scan enable tree
 
 # Groups of at most LIMIT items {x y object}, each no wider or taller than SPAN. Each cut goes
 # across the longer side and shares the items out by the number of groups on either side, so
@@ -58,28 +58,4 @@ proc buffer_level {prefix master items limit span} {
     incr index
   }
   return $inputs
-}
-
-# Leaves and roots for the SE pins of the clock gates, items {x y iterm}. The tree clocks the
-# gates up to 150 ps ahead of their registers, so their SE pins get small leaves of their own,
-# a root for each stretch on the spine's line and a spine of their own.
-proc gate_taps {gates} {
-  global core micron spine_y enable_gate_leaf_buffer enable_gate_loads enable_gate_span enable_tap_pitch \
-    enable_root_buffer
-  set db [ord::get_db]
-  set tap_pitch [expr {round($enable_tap_pitch * $micron)}]
-  set leaves [buffer_level scan_enable_gate_leaf [$db findMaster $enable_gate_leaf_buffer] $gates \
-    $enable_gate_loads [expr {round($enable_gate_span * $micron)}]]
-  set stretches {}
-  foreach leaf $leaves {
-    dict lappend stretches [expr {([lindex $leaf 0] - [$core xMin]) / $tap_pitch}] $leaf
-  }
-  set roots {}
-  dict for {stretch members} $stretches {
-    set x [lindex [centroid $members] 0]
-    set root [drive_pins scan_enable_gate_root_$stretch [$db findMaster $enable_root_buffer] $x $spine_y \
-      [lmap leaf $members {lindex $leaf 2}]]
-    lappend roots [list $x [$root findITerm A]]
-  }
-  return [list $leaves $roots]
 }

@@ -9,9 +9,8 @@ set_dont_use [get_lib_cells *_ASAP7_75t$vt_suffix($hold_vt_class)]
 # Trees
 source flow/propus_bme/clock.tcl
 
-# Scan chains by clock leaf, and the scan enable leaves of the gates that the tree moved
+# Scan chains by clock leaf
 source flow/scan/reorder.tcl
-source flow/scan/enable_gates.tcl
 detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers once the tree stands
@@ -56,9 +55,6 @@ foreach net [[ord::get_db_block] getNets] {
 estimate_parasitics -placement
 
 # Setup repair
-# The scan enable tree was kept as built under ideal clocks. Its buffers may be sized now that
-# the clock gates, which the tree clocks well ahead of their registers, have real arrivals.
-unset_dont_touch [get_cells scan_enable_*]
 repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 
