@@ -5,8 +5,11 @@ MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_VT_STAGE ?= final
 MEASURE_ROUTED_STAGE ?= route
 RC_TABLE ?= flow/tech/fitted/layer_rc.tcl
-SYNTHESIS_SETUP_MARGIN ?=
-export MEASURE_DIR MEASURE_ROUTED_STAGE SYNTHESIS_SETUP_MARGIN
+# The synthesis script keeps its own setup margin, so it is read from there.
+SYNTHESIS_SETUP_MARGIN ?= $(shell sed -n 's/^set setup_margin \([0-9.]*\)$$/\1/p' tools/synth.tcl)
+CORRELATION_DIR := $(MEASURE_DIR)/correlation
+CORRELATION_RUN ?=
+export MEASURE_DIR MEASURE_ROUTED_STAGE SYNTHESIS_SETUP_MARGIN CORRELATION_RUN
 
 MEASURE_STAGES := $(foreach stage,floorplan place cts route final,$(if $(wildcard $(LAYOUT_DIR)/$(stage).odb),$(stage)))
 MEASURE_LOGS := $(MEASURE_DIR)/logs
@@ -15,9 +18,10 @@ MEASURE_LOGS := $(MEASURE_DIR)/logs
 measure_session = { $(1) $(LAYOUT_RUN) flow/measure/$(2).tcl > $(MEASURE_LOGS)/$(3).log 2>&1 \
   || { tail -5 $(MEASURE_LOGS)/$(3).log; false; }; }
 
-.PHONY: measure measure-utilization measure-vt measure-clocks measure-rc measure-rc-fit measure-margins measure-faults
+.PHONY: measure measure-utilization measure-vt measure-clocks measure-rc measure-rc-fit measure-margins measure-faults \
+  correlation correlation-commit
 
-measure: measure-utilization measure-vt measure-clocks measure-rc measure-margins
+measure: measure-utilization measure-vt measure-clocks correlation
 
 # Utilization of every saved stage. The floorplan gives the starting figure and is needed.
 measure-utilization:
@@ -73,14 +77,40 @@ measure-rc-fit:
 measure-margins:
 	@mkdir -p $(MEASURE_LOGS)
 	@test -f $(LAYOUT_NETLIST) || { echo "no $(LAYOUT_NETLIST)"; exit 1; }
-	@rm -rf $(MEASURE_DIR)/margins $(MEASURE_DIR)/margins.csv $(MEASURE_DIR)/margins.txt
+	@rm -rf $(MEASURE_DIR)/margins $(MEASURE_DIR)/margins.*
 	@$(foreach stage,synthesis place cts $(MEASURE_ROUTED_STAGE),\
 	  $(call measure_session,MEASURE_STAGE=$(stage),stage_slack,stage_slack.$(stage)) && ) true
 	@tclsh flow/measure/margins.tcl $(MEASURE_DIR)/margins $(MEASURE_DIR); status=$$?; \
 	  cat $(MEASURE_DIR)/margins.txt; exit $$status
 
+# Correlation data of the layer RC and stage margin requirements, small enough to commit. They are
+# written even where a requirement is missed, and the target then fails. Name the run for their
+# headers (make correlation CORRELATION_RUN=030) and copy them with make correlation-commit.
+# The refit goes to the measurement folder, never to the flow's own table.
+correlation:
+	@rm -rf $(CORRELATION_DIR) $(CORRELATION_DIR).partial $(MEASURE_DIR)/rc_refit $(MEASURE_DIR)/rc_refit.txt
+	@status=0; \
+	  $(MAKE) --no-print-directory measure-rc || status=1; \
+	  $(MAKE) --no-print-directory measure-margins || status=1; \
+	  if test -f $(MEASURE_DIR)/rc/fit_data.csv; then \
+	    tclsh flow/measure/fit_layer_rc.tcl $(MEASURE_DIR)/rc $(MEASURE_DIR)/rc_refit/layer_rc.tcl $(MEASURE_DIR)/rc_refit.txt \
+	      > /dev/null || status=1; \
+	  fi; \
+	  tclsh flow/measure/correlation.tcl $(MEASURE_DIR) $(CORRELATION_DIR) $(MEASURE_DIR)/rc_refit/layer_rc.tcl || status=1; \
+	  exit $$status
+
+CORRELATION_COMMIT_DIR := runs/correlation
+
+correlation-commit:
+	@test -f $(CORRELATION_DIR)/stage_endpoints.csv || { echo "no complete $(CORRELATION_DIR): make correlation first"; exit 1; }
+	@if grep -l "^# Run: not named" $(CORRELATION_DIR)/*.csv; then \
+	  echo "these files name no run: make correlation CORRELATION_RUN=NNN"; exit 1; fi
+	rm -f $(CORRELATION_COMMIT_DIR)/*.csv
+	cp $(CORRELATION_DIR)/*.csv $(CORRELATION_COMMIT_DIR)/
+
 # Each check with a limit that no design meets must fail, and with its own message. The runs write
-# under faults/ and leave the reports above alone. The margins take the endpoint slacks of measure-margins.
+# under faults/ and leave the reports above alone. The margins take the endpoint slacks of measure-margins,
+# and the correlation data the two runs before it, or no inputs at all.
 MEASURE_FAULTS := $(MEASURE_DIR)/faults
 # $(call expect_failure,NAME,COMMAND,MESSAGE)
 expect_failure = if $(2) > $(MEASURE_FAULTS)/$(1).log 2>&1; then echo "$(1): passed with an impossible limit"; exit 1; \
@@ -99,6 +129,14 @@ measure-faults:
 	  $(LAYOUT_RUN) flow/measure/rc_correlation.tcl,capacitance within)
 	@$(call expect_failure,margins,ROUTED_FAIL_LIMIT=-1000 \
 	  tclsh flow/measure/margins.tcl $(MEASURE_DIR)/margins $(MEASURE_FAULTS),stage margins do not keep the rule)
+	@$(call expect_failure,correlation_inputs,tclsh flow/measure/correlation.tcl $(MEASURE_FAULTS)/missing \
+	  $(MEASURE_FAULTS)/correlation $(MEASURE_FAULTS)/missing/layer_rc.tcl,correlation data needs)
+	@tclsh flow/measure/fit_layer_rc.tcl $(MEASURE_FAULTS)/rc $(MEASURE_FAULTS)/rc_refit/layer_rc.tcl \
+	  $(MEASURE_FAULTS)/rc_refit.txt > /dev/null
+	@$(call expect_failure,correlation_rc,tclsh flow/measure/correlation.tcl $(MEASURE_FAULTS) \
+	  $(MEASURE_FAULTS)/correlation $(MEASURE_FAULTS)/rc_refit/layer_rc.tcl,requirement 7 missed)
+	@$(call expect_failure,correlation_margins,tclsh flow/measure/correlation.tcl $(MEASURE_FAULTS) \
+	  $(MEASURE_FAULTS)/correlation $(MEASURE_FAULTS)/rc_refit/layer_rc.tcl,requirement 8 missed)
 
 clean::
 	rm -rf $(MEASURE_DIR)

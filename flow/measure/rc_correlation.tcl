@@ -279,6 +279,41 @@ if {$worst_size > $slack_window} {
 }
 puts $summary [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "pass"}]
 close $summary
+
+# The same figures as a table, one row per figure and estimate
+proc verdict {passed} {
+  return [expr {$passed ? "pass" : "FAIL"}]
+}
+set figures [open $data_dir/summary.csv w]
+puts $figures "figure,estimate,value,unit,limit,verdict"
+puts $figures "routed nets over [format %g $shortest_net] um,,$long_nets,nets,,"
+foreach estimate {global placement} label {"global route" "placement"} {
+  set values [dict get $ratios $estimate]
+  set limit [expr {$estimate eq "global" ? [format %.1f $capacitance_share] : ""}]
+  set passed [expr {[dict get $shares $estimate] >= $capacitance_share}]
+  puts $figures [format "capacitance within %.0f%%,%s,%.1f,%%,%s,%s" [expr {100 * $capacitance_window}] $label \
+    [dict get $shares $estimate] $limit [expr {$limit eq "" ? "" : [verdict $passed]}]]
+  foreach share {0.1 0.5 0.9} name {p10 median p90} {
+    puts $figures [format "capacitance ratio %s,%s,%.3f,estimate over extraction,," $name $label [percentile $values $share]]
+  }
+  puts $figures [format "nets without an estimate,%s,%d,nets,," $label [dict get $unestimated $estimate]]
+}
+foreach label {"global route" "placement"} differences [list $global_differences $placement_differences] {
+  set sizes [lmap difference $differences {expr {abs($difference)}}]
+  set outside [llength [lmap size $sizes {expr {$size > $slack_window ? $size : [continue]}}]]
+  set largest [tcl::mathfunc::max {*}$sizes]
+  set limited [expr {$label eq "global route"}]
+  puts $figures [format "mean slack difference of the %d worst setup ends,%s,%.1f,ps,," $worst_count $label \
+    [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]]
+  puts $figures [format "largest slack difference of the %d worst setup ends,%s,%.1f,ps,%s,%s" $worst_count $label \
+    $largest [expr {$limited ? [format %.1f $slack_window] : ""}] [expr {$limited ? [verdict [expr {$largest <= $slack_window}]] : ""}]]
+  puts $figures [format "worst setup ends more than %.0f ps apart,%s,%d,ends,%s,%s" $slack_window $label $outside \
+    [expr {$limited ? 0 : ""}] [expr {$limited ? [verdict [expr {$outside == 0}]] : ""}]]
+}
+foreach label {extraction "global route" placement} slacks [list $extracted_slacks $global_slacks $placement_slacks] {
+  puts $figures [format "setup WNS at SS,%s,%.1f,ps,," $label [worst_setup $slacks]]
+}
+close $figures
 file delete $data_dir/global_route.spef $data_dir/placement.spef
 if {[llength $failures]} {
   error [join $failures "\n"]
