@@ -65,6 +65,20 @@ modes = ["func"]
 reason = "register reset pin into its reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_n", "u_core_reset_sync.second_stage_n"]
+modes = ["shift", "capture"]
+reason = "core reset pin into the clears of its synchronizer stages, whose recovery and removal the test modes leave untimed because the stages then feed only the bypass's unselected input; the bypass itself is timed as a data input"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first_stage_n", "u_reg_reset_sync.second_stage_n"]
+modes = ["shift", "capture"]
+reason = "register reset pin into the clears of its synchronizer stages, untimed in the test modes for the same reason"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]

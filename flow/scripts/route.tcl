@@ -101,6 +101,10 @@ dict for {pin slack} $port_ends {
 }
 note "input ports: [dict size $port_ends] ends under $port_hold_target ps at FF"
 set_dont_use [get_lib_cells $hold_cells]
+
+# Hold cells go in beside their drivers, so one that lands far from its load can break the
+# slew and capacitance limits (two HB1 cells on SRAM address pins in run 031).
+repair_design
 detailed_placement
 check_placement
 set overflow [route_globally repaired -end_incremental]
