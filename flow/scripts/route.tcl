@@ -103,8 +103,12 @@ note "input ports: [dict size $port_ends] ends under $port_hold_target ps at FF"
 set_dont_use [get_lib_cells $hold_cells]
 
 # Hold cells go in beside their drivers, so one that lands far from its load can break the
-# slew and capacitance limits (two HB1 cells on SRAM address pins in run 031).
+# slew and capacitance limits (two HB1 cells on SRAM address pins in run 031). The design
+# repair that mends them takes a few ps of hold back, which a second hold pass restores.
 repair_design
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
 set overflow [route_globally repaired -end_incremental]
