@@ -105,7 +105,8 @@ signoff: views
 	  "signoff=signoff run $(CONFIG)" \
 	  "scan=$(MAKE) --no-print-directory scan-sim" \
 	  "reset=$(MAKE) --no-print-directory reset-sim reset-sim-netlist" \
-	  "measurements=$(MAKE) --no-print-directory measure"
+	  "measurements=$(MAKE) --no-print-directory measure" \
+	  "views=$(MAKE) --no-print-directory check-views"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -9,11 +9,19 @@ ROUTE_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/cts.odb flow/scripts/route.tcl flo
 ECO_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef flow/scripts/eco.tcl \
   flow/propus_bme/eco.tcl flow/propus_bme/route.tcl
 FINISH_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/eco.odb flow/scripts/finish.tcl
-VIEWS_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/final.odb flow/scripts/views.tcl
+VIEWS_INPUTS := $(LAYOUT_SETUP) $(LAYOUT_DIR)/final.odb flow/scripts/views.tcl flow/views/corner_libraries.tcl
 
-# Views by the corner session that writes them
-VIEWS_SS := $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .sdc)
-VIEWS_FF := $(addprefix $(VIEWS_DIR)/$(TOP),_ff.lib _ff.spef)
+# Views by the session that writes them, one for each mode and corner. The functional session of
+# a corner extracts its SPEF, and the slow one also writes what no corner changes.
+VIEWS_FUNC_SS := $(addprefix $(VIEWS_DIR)/$(TOP),_func_ss.lib _ss.spef .func.sdc .lef .v)
+VIEWS_FUNC_TT := $(addprefix $(VIEWS_DIR)/$(TOP),_func_tt.lib _tt.spef)
+VIEWS_FUNC_FF := $(addprefix $(VIEWS_DIR)/$(TOP),_func_ff.lib _ff.spef)
+VIEWS_CAPTURE_SS := $(addprefix $(VIEWS_DIR)/$(TOP),_capture_ss.lib .capture.sdc)
+VIEWS_CAPTURE_TT := $(VIEWS_DIR)/$(TOP)_capture_tt.lib
+VIEWS_CAPTURE_FF := $(VIEWS_DIR)/$(TOP)_capture_ff.lib
+VIEWS_SHIFT_SS := $(VIEWS_DIR)/$(TOP).shift.sdc
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_FUNC_SS) $(VIEWS_FUNC_TT) $(VIEWS_FUNC_FF) \
+  $(VIEWS_CAPTURE_SS) $(VIEWS_CAPTURE_TT) $(VIEWS_CAPTURE_FF) $(VIEWS_SHIFT_SS)
 
 # GDS merge in KLayout, with the platform's layer map and every cell's own layout
 KLAYOUT ?= klayout
@@ -25,7 +33,7 @@ GDS_INPUTS := $(LAYOUT_DIR)/final.def flow/scripts/stream_gds.py $(GDS_TECH) $(G
 
 .PHONY: route route-report eco eco-report finish gds final-picture
 
-views: $(LAYOUT_DIR)/final.gds $(VIEWS_SS) $(VIEWS_FF)
+views: $(VIEWS)
 route: $(LAYOUT_DIR)/route.odb
 route-report: $(LAYOUT_DIR)/reports/route.ss.timing.rpt $(LAYOUT_DIR)/reports/route.ff.timing.rpt
 eco: $(LAYOUT_DIR)/eco.odb
@@ -81,17 +89,27 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.stamp
 # Extracted timing of the route and the ECO, one corner a session as sign-off reads it
 $(foreach stage,route eco,$(eval $(call stage_report,$(stage))))
 
-# One session for each corner. The slow one also writes the views that no corner changes.
-view_session = VIEW_CORNER=$(1) $(LAYOUT_RUN) flow/scripts/views.tcl > $(LAYOUT_DIR)/logs/views.$(1).log 2>&1 \
-  || { rm -f $(2); tail -20 $(LAYOUT_DIR)/logs/views.$(1).log; exit 1; }
+# $(call view_session,MODE,CORNER,FILES): one session of the layout tool that writes FILES
+define view_session
+$(3) &: $$(VIEWS_DIR)/views.stamp $(if $(filter-out func,$(1)),$$(VIEWS_DIR)/$$(TOP)_$(2).spef)
+	@mkdir -p $$(LAYOUT_DIR)/logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(LAYOUT_RUN) flow/scripts/views.tcl > $$(LAYOUT_DIR)/logs/views.$(1).$(2).log 2>&1 \
+	  || { rm -f $(3); tail -20 $$(LAYOUT_DIR)/logs/views.$(1).$(2).log; exit 1; }
+endef
+$(eval $(call view_session,func,ss,$(VIEWS_FUNC_SS)))
+$(eval $(call view_session,func,tt,$(VIEWS_FUNC_TT)))
+$(eval $(call view_session,func,ff,$(VIEWS_FUNC_FF)))
+$(eval $(call view_session,capture,ss,$(VIEWS_CAPTURE_SS)))
+$(eval $(call view_session,capture,tt,$(VIEWS_CAPTURE_TT)))
+$(eval $(call view_session,capture,ff,$(VIEWS_CAPTURE_FF)))
+$(eval $(call view_session,shift,ss,$(VIEWS_SHIFT_SS)))
 
-$(VIEWS_SS) &: $(VIEWS_DIR)/views.stamp
-	@mkdir -p $(LAYOUT_DIR)/logs
-	$(call view_session,ss,$(VIEWS_SS))
+# The merged GDS, linked where the file system allows
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(VIEWS_FF) &: $(VIEWS_DIR)/views.stamp
-	@mkdir -p $(LAYOUT_DIR)/logs
-	$(call view_session,ff,$(VIEWS_FF))
+include flow/views.mk
 
 # Drawn large and scaled down, as the placement picture is
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/scripts/final_picture.tcl
