@@ -101,7 +101,11 @@ set commit [exec git rev-parse --short HEAD]
 if {[exec git status --porcelain -- flow constraints tools rtl] ne ""} {
   append commit " with local changes"
 }
-set run [expr {[info exists ::env(CORRELATION_RUN)] && $::env(CORRELATION_RUN) ne "" ? $::env(CORRELATION_RUN) : "not named"}]
+# Kept as text, since expr would read a run such as 032 as an octal number
+set run "not named"
+if {[info exists ::env(CORRELATION_RUN)] && $::env(CORRELATION_RUN) ne ""} {
+  set run $::env(CORRELATION_RUN)
+}
 set constraint_files [lsort [glob -directory [file dirname $::env(LAYOUT_SDC)] *.sdc]]
 set constraint_hash [string range [lindex [exec sha256sum {*}$constraint_files | sha256sum] 0] 0 11]
 set provenance [list \
