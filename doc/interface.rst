@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - 1.1 GHz (909 ps) in func, 100 MHz in shift
+     - 1.1 GHz (909 ps) in func, 100 MHz in shift and capture
    * - ``reg_clk``
      - in
      - 1
@@ -135,12 +135,12 @@ Ports
      - in
      - 1
      -
-     - Scan shift enable
+     - Scan enable, 1 to shift the chains, switched only at the tester rate
    * - ``test_mode``
      - in
      - 1
      -
-     - 1 in shift mode, bypasses the reset synchronizers
+     - 1 in shift and capture, bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 8
@@ -647,6 +647,6 @@ Port timing
      - 50% of the period
 
 A handshake signal that runs against its interface's direction takes the interface's
-opposite figure. In shift mode the
-functional core ports also take 50% of the period. Every input is driven by a
+opposite figure. In shift and capture the functional core ports and the reset pins take 50%
+of the 10 ns period, and in capture ``scan_en`` takes 50% against each clock. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.

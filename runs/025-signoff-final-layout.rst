@@ -17,9 +17,7 @@ its own pending row no longer covered anything::
         note: 15 figures were written to runs/signoff.csv, not compared
   SIGNOFF FAIL propus_bme (not signed off): 28 passed; failed: record
 
-.. image:: 025-final-layout.png
-
-The picture leaves out fill and the supply mesh.
+The picture of this layout was replaced by that of the final layout of run 032.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,10 @@ the stage stopped at its floor::
 A second hold pass after the design repair restored it, and the layout of this run is the
 final one. The ECO stage padded one SRAM address pin that routing left at +2.0 ps.
 
+.. image:: 032-final-layout.png
+
+The picture (``make final-picture``) leaves out fill and the supply mesh.
+
 .. list-table:: ps, as the stages report them
    :header-rows: 1
 

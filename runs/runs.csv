@@ -27,3 +27,7 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 027,2026-12-20,d4ecff5,signoff,14.5,0.0,6.2,0,0,24703,"whole sign-off with the directed bench parts for tile tags, fast pans and output room: SIGNOFF PASS, 29 checks; the layer RC targets stay missed"
 028,2026-12-20,86f540f+changes,measure,16.3,0.0,not measured,0,0,24703,"best share of any per-layer capacitance table on the final layout, given routed lengths: 45.6% of the 1,219 nets that run mostly on one layer within 10%"
 029,2026-12-20,15efdcd+changes,route,17.9,0.0,1.5,0,0,not measured,"scan enable spines and roots without the spacing rule, rebuilt from placement: spines follow their global routes, but the worst 500 ends read 24.5 ps pessimistic on average (397 over 20 ps); not adopted"
+030,2026-12-20,4cd3005,route,18.5,0.0,6.5,0,0,24661,"func, shift and capture constraints and the scan enable tree rebuilt for 10 ns (595 cells, 43.1 um2, against 643 and 128.4); placement +41.5, tree +20.1, global route -2.2; make measure-rc: 64.6% of nets within 10%, 12 of the 500 worst ends over 20 ps, worst 27.4"
+031,2026-12-20,4cd3005,signoff,24.0,0.0,3.8,0,0,24661,"first whole sign-off in three modes: slack passes in all 57 items; electrical fails on two HB1 hold cells far from SRAM address pins, crossings on the synchronizer clears in capture, record on new figures"
+032,2026-12-20,b8f7875,route,17.2,0.0,2.0,0,0,24672,"design repair and a second hold pass after hold repair on global routes; ECO to FF hold +9.2; electrical, crossings and slack pass (+24.1, +7.3); make measure: 64.0% within 10%, 10 of the 500 worst ends over 20 ps, worst 31.0; stage margins hold"
+033,2026-12-20,59db3bc,signoff,24.1,0.0,7.3,0,0,24672,"whole sign-off of run 032's layout with --record: SIGNOFF PASS, 27 checks; lock had no locked folder beside the scratch checkout; power 116.4 mW, drop 2.26%"

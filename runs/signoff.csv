@@ -1,16 +1,17 @@
 name,figure,value
 propus_bme,bench_cycles_per_block,96
 propus_bme,bench_latency_cycles,109
-propus_bme,cell_area_um2,8999.1
+propus_bme,cell_area_um2,8968.26
 propus_bme,core_area_um2,47812
 propus_bme,die_area_um2,50191.9
-propus_bme,excepted_endpoints,3568
-propus_bme,exceptions,11
-propus_bme,hold_slack_ns,0.006195
+propus_bme,excepted_endpoints,26904
+propus_bme,exceptions,19
+propus_bme,hold_slack_ns,0.007346
 propus_bme,max_delays_ns,10.909
+propus_bme,multicycles,3
 propus_bme,period_ns,0.909
-propus_bme,power_mw,116.536
-propus_bme,setup_slack_ns,0.014451
-propus_bme,synth_cells,46546
-propus_bme,timed_endpoints,65889
-propus_bme,wire_length_um,609951
+propus_bme,power_mw,116.353
+propus_bme,setup_slack_ns,0.024104
+propus_bme,synth_cells,46583
+propus_bme,timed_endpoints,92758
+propus_bme,wire_length_um,602837
