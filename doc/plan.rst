@@ -210,6 +210,8 @@ The first synthesis of the full RTL gave 46,702 cells, 12,029 of them registers,
 synthesis margin, the frozen RTL gives 46,546 cells and 7,390 um2 (run 019). Placement,
 the clock tree, hold repair and the port buffers bring the final layout to 53,749 cells
 and 8,999 um2, not counting taps, fill and decap (run 024), close to the planned 53,000.
+The specification's cell setting is 66,700. Sign-off allows 1.5 times the setting, which
+puts the ceiling at about 100,000 cells, twice the plan.
 
 The array width is fixed at 16 columns (``COLUMNS`` in the package). A narrower array
 would need two passes of the spiral per block and its own address path for the
@@ -495,7 +497,7 @@ Clocks and modes
    * - Clock
      - Pin
      - Period in func
-     - Period in shift
+     - Period in shift and capture
      - Domain
    * - ``core_clk``
      - West edge
@@ -508,20 +510,24 @@ Clocks and modes
      - 10 ns
      - Register port, held registers, request side of the handshake
 
-The two clocks are asynchronous. There are two modes. In func both clocks run at speed.
-In shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. At-speed
-capture uses the functional paths, so func covers it.
+The two clocks are asynchronous. The block is signed off in three modes, func, shift and
+capture. In func both clocks run at speed, and in the two test modes both run at the
+tester's 100 MHz. What each mode times is given under Test.
 
 Only four things cross between the domains: the request R into the core and the
 acknowledge A and ``core_configured`` out of it, each through a two-flop synchronizer,
 and the held registers (264 bits), which the handshake keeps stable while the core may
 copy them, with the one exception given under Configuration handshake.
-Each crossing gets a datapath-only maximum delay instead of a blanket clock-group
-exception. Paths into ``core_clk`` get one ``core_clk`` period, which keeps the first
-synchronizer flop's input clean and makes sure the held registers settle before R has
-passed its two synchronizer flops. Paths into ``reg_clk`` (A, ``core_configured`` and
-``scan_en`` at the register side's SE pins) end at flops that sample on ``reg_clk``, so
-they get one ``reg_clk`` period (run 013).
+Each crossing gets a datapath-only maximum delay of one period of the receiving clock and
+no hold check, in every mode, instead of a blanket clock-group exception. Paths into
+``core_clk`` get one ``core_clk`` period, which keeps the first synchronizer flop's input
+clean and makes sure the held registers settle before R has passed its two synchronizer
+flops. Paths into ``reg_clk`` (A and ``core_configured``) end at flops that sample on
+``reg_clk``, so they get one ``reg_clk`` period (run 013). In capture the same bound also
+takes the paths of ``scan_en`` that are timed against ``core_clk`` and end at the register
+side's SE pins, and those pins get a ``reg_clk`` check of their own as well. The test
+modes keep these bounds because a capture cycle pulses one domain only, so no path
+between the domains is ever captured as a synchronous one.
 
 Clock tree
 ----------
@@ -561,6 +567,18 @@ the defaults, and ``initial_ready`` stays low until the core has taken a fresh c
 A register reset alone restores the default configuration on the register side. Blocks
 in flight finish with the weights they carry, and blocks accepted after the next core
 copy use the defaults. ``config_ack`` stays low until that copy has completed.
+
+In shift and capture ``test_mode`` is 1, and each reset synchronizer passes its pin
+straight through to its domain. Each reset pin is then a data input of its domain, timed
+against its test clock at half the period with its hold check kept. At FF the reset
+reaches the flops before the clock does, so without the hold check a reset change at a
+clock edge could be taken one cycle early. The synchronizer stages still see the pin on
+their clears, but in these modes they drive only the unselected input of the bypass, so
+their recovery and removal are not timed. Through the bypass each reset pin also gates
+its domain's readies, valids, acknowledge and read data on their way to the ports, and
+two half-period budgets in a row leave such a path no time. The tester therefore changes
+a reset pin only in a test cycle in which it strobes no functional output, and these
+paths get two test cycles.
 
 Configuration handshake
 -----------------------
@@ -614,19 +632,181 @@ it never samples them in the middle of a change. This relies on ``core_clk`` run
 least four times faster than ``reg_clk`` (eleven times in the func mode). Simulation
 takes all old or all new values in any case, so no test shows the difference.
 
-Scan and clock gating
----------------------
+
+Test
+====
+
+Scan chains and clock gating
+----------------------------
 
 The design has full scan with SDFH flops, which have a QN output only, so the chains
 invert. There are eight chains, seven on ``core_clk`` with 1,674 or 1,675 flops each
 and one on ``reg_clk`` with 306, as the scan shift simulation of the placed netlist
-finds them. They are stitched by location after the first global placement and begin
-and end near the west edge. In ``test_mode`` each reset synchronizer passes its reset
+finds them. They are stitched by location after the first global placement and run
+from their pins on the west edge, and on run 024's layout their first and last flops lie
+within 152 um of that edge. In ``test_mode`` each reset synchronizer passes its reset
 input straight through, and the reset synchronizers are kept off the chains.
 
 Clock gates are ICG cells whose SE pin takes ``scan_en``. The array's rows are gated
 when no step is valid, and the tile stacks, the write-data registers and the output
 queue are gated by their load enables. Every enable includes the reset, as noted above.
+
+Modes
+-----
+
+Test is launch-on-capture. ``scan_en`` changes only at the tester rate, and the at-speed
+launch and capture pulses use the functional paths, which func times at 909 ps. No path
+needs ``scan_en`` at speed, so the chip's test controller can deliver it as an ordinary
+slow net. The three sign-off modes share the work as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 13 34 30
+
+   * - Mode
+     - Case analysis
+     - Clocks
+     - What it times
+     - What it leaves out, and why
+   * - func
+     - ``scan_en`` 0, ``test_mode`` 0
+     - ``core_clk`` 909 ps, ``reg_clk`` 10 ns
+     - Every functional path at speed and the interface budgets. The scan ports at half
+       their chain's period. The reset pins as asynchronous inputs, bounded by one
+       period from the pin with no hold check. The crossings as bounds.
+     - The shift paths, which SE deselects, and ``scan_en`` itself, which is constant.
+       The reset bypass, since ``test_mode`` is 0.
+   * - shift
+     - ``scan_en`` 1, ``test_mode`` 1
+     - Both 10 ns
+     - Every chain from ``scan_in`` through the SI pins to ``scan_out``, with the clock
+       gates held open by their SE pins. The functional ports and the reset pins at
+       half the period, the reset pins with their hold check.
+     - The functional D paths, which SE deselects. Changes of ``scan_en``, which is
+       constant.
+   * - capture
+     - ``test_mode`` 1, ``scan_en`` free
+     - Both 10 ns
+     - The fall of ``scan_en`` before a capture and its rise after it, against both
+       clocks at half the period and with hold. Every path of a capture at the tester
+       rate. The reset pins as in shift, and the reset gating of the port handshakes
+       over two test cycles.
+     - The at-speed pulses, whose paths func times. The recovery and removal of the
+       synchronizer stages, whose outputs the bypass does not select.
+
+``test_mode`` is 0, 1 and 1 and ``scan_en`` is 0, 1 and free in the three modes, so
+neither pin keeps one value in every mode. The scan ports keep a budget of half their
+chain's period in every mode, func included, because ``scan_in`` still reaches the SI
+pins there and ``scan_out`` still toggles. In func that is 454.5 ps for chains 0 to 6.
+Without it the sign-off constraint checks would find either a port delay with no budget
+or a port with no delay.
+
+Launch-on-capture
+-----------------
+
+A pattern runs in four steps.
+
+#. Shift with ``test_mode`` and ``scan_en`` at 1 and both clocks at 10 ns.
+#. Drop ``scan_en`` and leave at least one slow cycle of 10 ns before the launch pulse.
+   Capture gives ``scan_en`` half the test period after its reference edge, and the
+   slow cycle is what lets it settle at every SE pin before the launch.
+#. Pulse the clock of the domain under test twice, for launch and capture, with
+   ``test_mode`` at 1 and ``scan_en`` at 0. On ``core_clk`` the two pulses are 909 ps
+   apart. Both resets stay released across the two pulses, because the paths from the
+   reset pins through the bypass are timed only at the tester rate. A capture on
+   ``reg_clk`` runs at its functional 10 ns, which capture times directly.
+#. Raise ``scan_en`` at the tester rate and shift the result out.
+
+Two rules hold for the whole pattern. A capture pulses one domain only, since the paths
+between the domains are bounded as crossings with no hold check in every mode, which
+says nothing about two clocks pulsed together. And a reset pin changes only in a test
+cycle in which the tester strobes no functional output, because the reset gating of the
+port handshakes gets two test cycles (see Resets).
+
+No mode times ``scan_en`` at speed, the reset bypass at speed, a capture that pulses
+both clocks, or a change of ``test_mode``. The protocol keeps the first three out of
+use, and every mode holds ``test_mode`` by case analysis, which the chip matches by
+changing it only while both resets are asserted (Propus-BME integration notes, Test).
+
+Constraints for the layout flow
+-------------------------------
+
+The layout flow repairs to one constraint set, and no sign-off mode serves alone. func
+holds ``scan_en`` at 0, which would leave the scan enable tree untimed and its hold
+unrepaired, and capture times the functional paths at 10 ns. The flow therefore repairs
+to an implementation set, which is func with both test pins free:
+
+* The functional ports keep func's budgets at 909 ps.
+* ``scan_en`` takes capture's input delays, 5 ns after the mean arrival of each clock
+  with a minimum of 0, and a maximum delay of one test period (10 ns) from the pin in
+  place of the 909 ps period.
+* ``test_mode`` has a false path from the pin.
+* The reset pins keep func's bound of one period from the pin, which ignores clock
+  latency, and have no hold check, as in func.
+
+The ``scan_en`` bound is capture's budget. In capture a ``scan_en`` path to a flop on the
+same clock starts at the mean clock arrival plus the 5 ns input delay. It must reach the
+flop before the next edge, at 10 ns plus that flop's clock arrival, less 30 ps of
+uncertainty and the setup time. A maximum delay that does not ignore clock latency keeps
+both clock arrivals, the input delay, the uncertainty and the derates, and replaces only
+the period. At 10 ns it gives the same arrival and the same required time, so the path
+has 5 ns less uncertainty and setup inside the block in both sets. A scratch timing
+session on run 024's layout read the same setup and hold slack for the worst ``scan_en``
+ends on each clock with both sets.
+
+The cross pairs are the one difference. In capture the arrival referenced to
+``core_clk`` at the register side's SE pins, and the one referenced to ``reg_clk`` at
+the core's SE pins, fall under the crossing bounds, which ignore clock latency and
+uncertainty. In the implementation set the maximum delay from the pin takes precedence
+over a bound between clocks, so those pairs get the same-clock form, which is looser by
+the end's clock arrival less the uncertainty. Sign-off times them in capture.
+
+Hold is checked against the launching edge whatever the period, and the implementation
+set has capture's minimum input delays for ``scan_en``, 0 after the mean arrival of each
+clock. A maximum delay does not touch hold, and the hold false paths between the clocks
+are the same in both sets. Every ``scan_en`` hold check is therefore identical in the two
+sets, and the flow repairs the tree's hold exactly as capture signs it off.
+
+In the implementation set ``test_mode`` is free, so timing would treat it as an input at
+909 ps into the select of each reset bypass and on through every synchronous reset and
+clock gate enable. Each sign-off mode holds it by case analysis, at 0 in func and 1 in
+shift and capture, so none of these paths exists in a signed-off mode, and in the chip
+the pin changes only on entering or leaving test, with both resets asserted. The false
+path is therefore true. It removes only paths that no mode has, which the flow would
+otherwise repair to 909 ps from a pin that never switches in operation.
+
+The reset bound covers more than func needs. With ``test_mode`` free it also times the
+bypass paths from each pin to every synchronous reset, at 909 ps from the pin, where
+capture gives them 5 ns after a 5 ns input delay, so their setup in shift and capture
+follows. Their hold checks in the test modes, with a minimum input delay of 0 after the
+mean arrival, are not in the implementation set. The flow does not repair them, and
+sign-off reads them at FF in shift and capture, where they pass (run 033). At the clock
+tree stage they had 65 ps (register side) and 76 ps (core) to spare (run 030).
+
+Apart from these cases every check of shift and capture is at least as tight in the
+implementation set, because the test modes time the same paths at ten times the period
+with the same minimum delays.
+
+Scan enable tree
+----------------
+
+While ``scan_en`` had half of the 909 ps period in func, its tree had two BUFx24 spines
+from the pin on M6 and M7 at double spacing, one for the registers and one for the clock
+gates, which had leaves and roots of their own. Every net and buffer of the tree was
+marked don't-touch, so that repair would leave it as built. The SE pins were the worst
+setup ends of the block and most of the 500 worst ends that the layer RC slack target
+compares (run 021).
+
+With launch-on-capture ``scan_en`` has 5 ns inside the block, so the tree is sized for
+slew and fanout only. Leaves drive groups of at most 24 SE pins within 12 um, branches
+drive groups of leaves, and each 50 um stretch of the band has one root. The roots hang
+on a plain trunk that runs east from the pin with a buffer every 140 um, and the first
+trunk buffer sits at the pin in place of a port buffer. The clock gates share the
+register leaves. Nothing in the tree is don't-touch, so the flow's hold repair works on
+it like on any other net. The tree has 595 cells and 43.1 um2, against 643 cells and
+128.4 um2 with the spines (run 030). It saved no hold cells. The final layout has 3,502,
+against 3,307 on run 024's, most of the difference from the routing stage's second hold
+pass (run 032), and one of them sits on the tree.
 
 
 Floorplan
@@ -648,7 +828,8 @@ utilization. We count the utilization as cell area plus macro area over core are
 Counting the cells alone over the free area would give a core of about 352 by 88 um,
 narrower than the macro row, which is why the macros are counted. The outline is
 derived again from the first synthesis. The frozen RTL fixes the core at 437.2 by
-109.4 um (run 019).
+109.4 um and the die at 441.6 by 113.7 um (run 019). The die's 50,192 um2 is within the
+specification's goal of at most 50,200 um2.
 
 Macro row
 ---------
@@ -812,11 +993,16 @@ Slack is taken against 834 ps, which is 879 ps less 5% of the period for OCV.
 Stage margins
 -------------
 
-Each stage repairs to the margins below, which come from this block's own runs.
+Each stage repairs to a setup and a hold margin, which come from this block's own runs.
+The specification's rule is that no endpoint that meets its stage margin fails routed,
+extracted timing by more than 20 ps before any post-route repair. ``make correlation``
+checks it on the routing stage's database, which is saved after detailed routing and
+before the ECO. The routing stage repairs on global routes before detailed routing, so
+that repair counts as part of routing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 22 48
+   :widths: 16 10 18 56
 
    * - Stage
      - Setup
@@ -824,14 +1010,17 @@ Each stage repairs to the margins below, which come from this block's own runs.
      - Reason
    * - Synthesis
      - 55 ps
-     - none
+     - 0
      - Placement took 55 ps from the synthesis estimate of the worst adder tree path
-       before any repair (run 009).
+       before any repair, about 35 ps of it in wires and placement and 12 ps in the scan
+       flop's setup (run 009). Hold is not repaired under ideal clocks.
    * - Placement
      - 0
-     - none
-     - The clock tree's own repair wins back what the tree costs. A margin of 35 ps
-       stalled repair on the scan enable paths (runs 010 and 012).
+     - 0
+     - The tree costs register paths near the critical slack 33 ps (median) and 43 ps
+       (nine in ten), and the clock tree stage's repair wins that back (run 012). A
+       margin of 35 ps stalled repair on the at-speed scan enable paths (run 010). Hold
+       waits for the tree.
    * - Clock tree
      - 0
      - 5 ps
@@ -848,9 +1037,73 @@ Each stage repairs to the margins below, which come from this block's own runs.
      - Sign-off read an SRAM write data end 2.3 ps worse than the routing stage's
        extraction (runs 019 and 023).
 
-The specification's rule is that no endpoint that meets its stage margin fails routed
-timing by more than 20 ps. On run 018 no endpoint failed routed timing by that much, so
-the rule held with any margin, and it holds again on the final layout (run 024).
+We also measure how close each margin comes to breaking the rule. For each stage and
+check we take the endpoints within 91 ps (a tenth of the period) of the stage's worst
+slack, since repair brings those to the margin, and find the most that routing takes from
+any of them. Less the 20 ps that the rule allows, this is the closure margin, the
+smallest margin that keeps the rule if those endpoints close exactly at it. Synthesis is
+timed without wires and with ideal clocks, placement and the clock tree on placement
+estimates, and routing on the extraction, each at the worse of SS and FF.
+
+.. list-table:: Stage margins against routed timing, final layout (run 032)
+   :header-rows: 1
+
+   * - Stage, check
+     - Margin (ps)
+     - Endpoints that met it
+     - Of those, failing by over 20 ps
+     - Lowest routed slack of those (ps)
+     - Closure margin (ps)
+   * - Synthesis, setup
+     - 55
+     - 14,927
+     - 0
+     - +17.2
+     - 104.2
+   * - Synthesis, hold
+     - 0
+     - 14,534
+     - 0
+     - +12.3
+     - 13.5
+   * - Placement, setup
+     - 0
+     - 38,993
+     - 0
+     - +17.2
+     - 71.7
+   * - Placement, hold
+     - 0
+     - 38,928
+     - 0
+     - +2.0
+     - 47.1
+   * - Clock tree, setup
+     - 0
+     - 38,993
+     - 0
+     - +17.2
+     - 28.7
+   * - Clock tree, hold
+     - 5
+     - 38,989
+     - 0
+     - +2.0
+     - 40.1
+
+No endpoint that met a margin fails routed timing by more than 20 ps, and none fails it at
+all, so the rule holds at every stage. The closure margins say how much of that is owed
+to the margins themselves. At synthesis the figure of 104 ps belongs to timing without
+wires, which reads about 100 ps (median) above routed timing. The 55 ps margin applies to
+the synthesis estimate, which includes wires, so the check covers it. After placement and
+the clock tree, routing took up to 92 and 49 ps of setup from ends near the stage's worst
+slack, and up to 67 and 60 ps of hold, which puts every closure margin above its margin.
+The rule holds all the same, because the routing stage repairs setup and hold on global
+routes before detailed routing and the ends that lose the most keep the slack to absorb
+it. A placement setup margin of 72 ps would keep the rule without that repair, but 35 ps
+already stalled repair on this block (run 010), so we keep the margins and check the rule
+on every routed layout. The data behind the table are in ``runs/correlation``.
+
 
 Layer RC
 --------
@@ -862,9 +1115,10 @@ because the extraction takes it from the same table.
 
 The specification asks that estimated capacitance falls within 10% of extraction on 90%
 of the routed nets over 20 um, and that the 500 worst setup ends lie within 20 ps of
-their extracted slack. Both targets are still missed on the final layout.
+their extracted slack. Both targets were missed on the layout of run 021, and the
+two targets are still missed on the final layout (run 032).
 
-.. list-table:: Estimates on global routes against extraction, final layout (run 021)
+.. list-table:: Estimates on global routes against extraction, layout of run 021
    :header-rows: 1
 
    * - Figure
@@ -890,11 +1144,69 @@ extracted capacitance on M6 spans 0.128 to 0.245 fF/um (run 018). Even given the
 lengths themselves, one value per layer puts only 45.6% of the nets that run mostly on one
 layer within 10% of extraction, so a table of this form would need 98.8% of the other nets
 within 10% to reach 90% (run 028). What remains of the
-slack error is topology. The worst ends are mostly ``SE`` pins, whose scan enable spines
-are routed 18 to 44% longer than their global routes (run 021). Without their spacing rule
-the spines follow their global routes, but the tree's upper nets see less coupling than the
-table assumes, and the worst ends then read 24.5 ps pessimistic on average, so the rule
-stays (run 029).
+slack error was topology. The worst ends were mostly ``SE`` pins, whose scan enable spines
+were routed 18 to 44% longer than their global routes (run 021). Without their spacing rule
+the spines followed their global routes, but the tree's upper nets saw less coupling than
+the table assumes, and the worst ends then read 24.5 ps pessimistic on average (run 029).
+The spines are gone with the move to launch-on-capture (see Test, Scan enable tree), and
+``scan_en`` now has 5 ns inside the block, so its ends leave the 500 worst.
+
+On the final layout 64.0% of the nets over 20 um are within 10%, and 10 of the 500 worst
+ends lie more than 20 ps from their extracted slack, the worst by 31.0 ps (run 032). All
+500 are functional ends now, most of them in the adder tree, and the error has turned
+pessimistic, by 10.6 ps on average. Two parts add up. Clock nets are estimated with 19.5%
+more capacitance than extraction finds, because the table is fitted to signal nets and
+the tree's trunks route at double spacing, so a launch clock deep in a gated branch reads
+later than the capture clock by a few ps more than it is. Data nets read 3% high on
+average, which is 15 to 25 ps on the longest adder paths. A refit to the final layout
+moves no value by more than 3% (run 030). The capacitance target needs a form of estimate
+other than a per-layer table, and both targets stay open.
+
+Flow library
+------------
+
+The flow library holds what the layout of this block takes from the kit and from its own
+runs. make finds every part in committed files. The generated parts are never edited by
+hand, and the margins are set from the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Part
+     - Files
+     - Made and checked by
+   * - Layers and tracks
+     - ``flow/tech/generated/layers.tcl`` and ``tracks.tcl``
+     - ``make tech`` runs ``flow/tech/make_layers.tcl`` on the kit's technology LEF, the
+       platform's settings and the specification's layer limits, which it can only
+       tighten. ``make tech-check`` makes every set-up file again and compares.
+   * - Libraries
+     - ``flow/tech/generated/libraries.tcl`` and ``libraries.mk``
+     - ``make tech`` (``make_libraries.tcl``) and ``make tech-check``
+   * - Cell lists
+     - ``flow/tech/generated/cells.tcl``: don't-use (183 cells) and synthesis don't-use
+       (54), scan twins and the lockup latch, clock-tree buffers (10), inverters (10) and
+       root buffer, hold-fix cells (5, RVT), tie cells, tap and end cap, filler (6) and
+       decap (15)
+     - ``make tech`` (``make_cells.tcl``) and ``make tech-check``
+   * - Layer RC table
+     - ``flow/tech/fitted/layer_rc.tcl``
+     - ``make measure-rc-fit`` on a routed layout. ``make correlation`` refits it to
+       each routed layout in the build folder and lists both tables in
+       ``runs/correlation/layer_rc.csv``.
+   * - Margins
+     - Synthesis setup in the synthesis script under ``tools/``, placement and clock
+       tree in ``flow/propus_bme/setup.tcl``, routing in ``flow/propus_bme/route.tcl``,
+       ECO in ``flow/propus_bme/eco.tcl``
+     - Checked against the rule by ``make correlation``
+       (``runs/correlation/stage_margins.csv``)
+   * - Correlation data
+     - ``runs/correlation/*.csv``
+     - ``make correlation CORRELATION_RUN=NNN``, then ``make correlation-commit``
+
+The layout stages count the set-up files and the layer RC table in their content stamps,
+so a change to any of them rebuilds every stage that reads it.
 
 Other risks
 -----------
