@@ -5,12 +5,19 @@ Propus-BME design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 were given only the requirements and the plan. They worked concrete cases through it by
 hand and against the kit's views, recomputed its budgets and ran no flow, and they
-reported only faults they could show. Every fix below is in Propus-BME plan and
+reported only faults they could show. The fixes of R1 to R18 are in Propus-BME plan and
 Propus-BME interface.
 
 A second reading of the plan against the requirements, again by hand, gave R16 to R18.
 Each was then run as a directed bench run on the design as it stood, which already
 handled all three.
+
+The move to launch-on-capture test, with the three modes func, shift and capture,
+changed the architecture and was reviewed in the same way. One reviewer who had no part
+in the change read the changed plan, the specification's limits and the constraints of
+the built design against the requirements, by hand and without running a flow, and found
+R19 to R24. Their fixes are in Propus-BME plan (Clocks, resets and modes, and Test), in
+the constraints and in the specification's limits.
 
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
@@ -60,8 +67,9 @@ changes the result. Distinct band content makes that likely, not certain.
      - Serious
      - Sum corrected. ``COLUMNS`` stays 16 for the 106-cycle budget, the cell count is
        an outcome, and the outline is derived again (about 437 by 109 um).
-     - First synthesis 46,702 cells (run 006), 46,546 on LVT and SLVT (run 019), and 96
-       cycles per block from the bench run ``workload``.
+     - First synthesis 46,702 cells (run 006), 46,546 on LVT and SLVT (run 019) and
+       46,583 for the final layout (run 033), and 96 cycles per block from the bench run
+       ``workload`` (run 033).
    * - R5
      - A register reset alone left the core on the old weights, because the request
        level did not change, and a stale acknowledge could be taken for the next write.
@@ -106,15 +114,17 @@ changes the result. Distinct band content makes that likely, not certain.
        buses run over the macros on M6. The line or column select sits beside each tile
        stack, so 64 bits per bank leave the channel.
      - Global routing with no overflow at placement (runs 006 and 010) and at routing
-       (run 016), the channels at 20 to 69% of their tracks.
+       (run 016), the channels at 20 to 69% of their tracks. The final layout's global
+       route has no gcell over its tracks (run 032).
    * - R10
      - The first front edge (halve, clamp, add the block position, bank and word
        select, 180 um route) came to about 935 ps with OCV against 879 ps.
      - Serious
      - The window base is registered at E1 and the per-bank addresses at E2, so a = 6,
        b = 7 and the latency is exactly 109.
-     - Placed SS setup +24.0 ps (run 010), routed sign-off SS setup +11.4 ps (run 019),
-       and a latency of 109 from the bench run ``workload``.
+     - Placed SS setup +24.0 ps (run 010), routed sign-off SS setup +11.4 ps (run 019)
+       and +24.1 ps on the final layout (run 033), and a latency of 109 from the bench
+       run ``workload`` (run 033).
    * - R11
      - A ready flop with a synchronous reset still reads 1 on the first edge of a reset,
        so one transfer could be taken. A gated branch stalled by backpressure kept
@@ -130,7 +140,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - Minor
      - Corrected to 7 to 10 spare cycles and about 195 cycles at 8 columns with two
        loads. 8 columns is a derivative only.
-     - 96 cycles per block from the bench run ``workload`` (run 019).
+     - 96 cycles per block from the bench run ``workload`` (runs 019 and 033).
    * - R13
      - The output budget against a 480 ps tree rooted at the west edge appeared to miss
        by 75 ps.
@@ -139,16 +149,18 @@ changes the result. Distinct band content makes that likely, not certain.
        block's registers, so insertion cancels. The port registers must sit within the
        skew window of that mean, and the trunk runs on M6 and M7.
      - Sign-off ``clocks`` and ``sdc`` pass, with the port registers within 11 ps of the
-       mean arrival at SS (runs 018 and 019).
+       mean arrival at SS (runs 018 and 019), and within 8.1 ps in func on the final
+       layout (run 033).
    * - R14
      - The SRAM's 218 ps read and 50 ps setup and hold are typical-only figures. Derated
        by 10% they are 240 ps and 55 ps, which needs about one hold buffer per SRAM
        input.
      - Minor
      - Figures corrected in the plan. Each write bus is hold-fixed once at its driver.
-     - Routed FF hold is +6.2 ps in both modes at sign-off (run 026). Run 019 missed it
-       by 6.4 ps on two scan chain heads and one SRAM write data pin, which the port
-       buffers and the ECO stage mended (runs 020 and 023).
+     - Routed FF hold at sign-off is +7.3 ps in all three modes on the final layout
+       (run 033), which holds 3,502 hold cells (run 032). Run 019 missed it by 6.4 ps on
+       two scan chain heads and one SRAM write data pin, which the port buffers and the
+       ECO stage mended (runs 020 and 023).
    * - R15
      - Found after the review, by working the handshake through: a register reset
        during an update dropped the request and changed the held words at the same
@@ -201,6 +213,81 @@ changes the result. Distinct band content makes that likely, not certain.
        first vector. Run alone, it fails on one result register and on two entries
        without the reservation, as do the longer stalls of the run's first part.
 
+   * - R19
+     - ``scan_en`` was timed in func at half the 909 ps period, 454.5 ps. The integration
+       notes therefore asked the chip for an at-speed scan enable, the scan enable tree
+       needed spines on M6 and M7 with a spacing rule, and nearly all of the 500 worst
+       setup ends that the layer RC slack target compares were SE pins.
+     - Serious
+     - Launch-on-capture with three modes. func holds ``scan_en`` and ``test_mode`` at 0,
+       shift holds both at 1, and capture holds ``test_mode`` at 1 and times ``scan_en``
+       at the 10 ns tester period. The scan enable tree is rebuilt for that budget without
+       spines or spacing rule.
+     - The whole sign-off run in func, shift and capture at SS, TT and FF passes on the
+       final layout (run 033). The layer RC measurement on that layout finds all 500
+       worst setup ends functional, with no SE pin among them (run 032).
+   * - R20
+     - Had the scan port budgets been limited to shift and capture, ``scan_in`` would
+       still reach the SI pins and ``scan_out`` would still toggle in func, so their
+       delays there would either have no budget, which the sign-off sdc check fails, or
+       be missing, which the constrained check fails.
+     - Serious
+     - The scan ports keep half of their chain's period in every mode. ``scan_en`` is
+       constant in func and shift, so its budget binds in capture.
+     - Sign-off ``sdc`` (30 of 30 items) and ``constrained`` (26 of 26) pass in func,
+       shift and capture on the final layout (run 033). They passed in the same way on
+       the layout of run 030, in the first sign-off run with the new constraints
+       (run 031).
+   * - R21
+     - In capture ``test_mode`` takes ``core_rst_n`` through the bypass to every core
+       flop's synchronous reset and clock gate enable. The reset crossings were listed
+       for func only, and the reset pins had no hold check in any mode. At FF the reset
+       reaches the flops before the clock does, so a reset change at a clock edge would
+       be taken one cycle early.
+     - Serious
+     - In shift and capture each reset pin is a data input of its domain, timed at half
+       the test period with its hold check kept. The reset crossings are listed for each
+       mode, the synchronizers in func and their clears in shift and capture.
+     - Sign-off hold at FF passes in shift and capture, +7.3 ps at the worst end and
+       +54.9 ps (``core_rst_n``) and +51.2 ps (``reg_rst_n``) on the reset pins' own
+       paths, and the crossing check passes 11 of 11 items, with the clears of both
+       synchronizers listed for shift and capture (run 033). The crossing search covers
+       func and capture, and it leaves shift out because that mode only shifts the
+       chains. The four-state reset simulation of ``make ci`` (``tests/reset``), whose
+       third round releases both resets with ``test_mode`` at 1, passes on the RTL and
+       the placed netlist.
+   * - R22
+     - In capture ``scan_en`` was timed against ``core_clk`` only, so the SE pins of the
+       register chain fell under the core-to-register crossing bound, which has no hold
+       check. With ``reg_clk`` 2 ns behind ``core_clk`` and ``scan_en`` changing 1.7 ns
+       after its reference edge, chain 7 would shift or capture wrongly while sign-off
+       passed.
+     - Serious
+     - ``scan_en`` is timed in capture against both clocks, with an input delay on each.
+       A capture cycle pulses one domain only, so paths between the domains stay bounded
+       as crossings.
+     - Sign-off slack in capture on the ``reg_clk`` SE pins: setup +3,655.8 ps at SS
+       and hold +22.7 ps at FF, the latter on ``u_config.config_ack`` (run 033).
+   * - R23
+     - The hand-off timing model and SDC were written in func alone, where ``scan_en`` is
+       held at 0, so the chip could not time its test controller against the block's
+       5 ns budget for ``scan_en``.
+     - Minor
+     - The views add a timing model for capture at each corner and an SDC for each mode.
+     - The capture Liberty at SS, TT and FF and the capture SDC are in ``build/views``,
+       and the view read-back check (``make check-views``) passes on them within 1 ps.
+       In each capture session 1,010 of the 1,018 port checks agree, and the other 8 are
+       those of the reset pins, which the check leaves out and names (run 032).
+   * - R24
+     - The specification's cell setting was 100,000. Sign-off reads the setting as the
+       planned size and allows 1.5 times it, so a design of 150,000 cells, three times
+       the plan, would have passed.
+     - Minor
+     - The setting is 66,700, which puts the ceiling at about 100,000, twice the plan.
+     - The sign-off size check reads the setting of 66,700 and passes, with a ceiling of
+       1.5 times it, 100,050 cells. It counts 46,506 cells, buffers and ties aside, of
+       the 46,583 that synthesis gave (run 033).
+
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64
 words each), the mirror at 16 columns (same banks, top two word bits offset), the
@@ -209,7 +296,10 @@ next-frame feed, the spiral ring order and the tie rule, the clamp at Â±44 and Â
 band reload rate (10.25 M blocks/s against 7.78 M), fill traffic within about 90 cycles
 per block with the frames alternating, the array's cell estimate, IR drop at about
 160 mA, the direction-select fanout with 32 copies, the tree and compare stage delays,
-the room for pins on the north edge, and the scan port budgets.
+the room for pins on the north edge, and the scan port budgets. The review of the test
+modes found these sound: the hold of the shift paths is timed in every mode, ``test_mode``
+(0, 1, 1) and ``scan_en`` (0, 1, free) each change value between the modes, and the die
+of 50,191.9 um2 meets the specification's goal of 50,200 um2.
 
 Because the tile-stack tags are cleared at each block's step 0 (R16), no gap is needed
 between blocks and the spare of R12 is exactly 10 cycles.

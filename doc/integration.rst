@@ -12,29 +12,126 @@ specified in Propus-BME interface, and the reasons behind the design are in Prop
 plan. These notes collect what the chip needs from the block and what the block needs
 from the chip.
 
-The block has been taken through routing, the ECO stage and the hand-off views, and the
-whole sign-off run passes every check on the final layout (run 026). It is not signed off
-yet, because the layer RC targets of the specification are still missed (Propus-BME
-plan, Layer RC). Each figure below names
-the run that measured it, and every power and IR figure rests on an estimated 5 mW per
-SRAM.
+The block is timed in three modes: func, and shift and capture for launch-on-capture
+test (Propus-BME plan, Test). The final layout is that of run 032. A whole sign-off run
+on it in func, shift and capture at SS, TT and FF gives SIGNOFF PASS with 27 checks passed
+(run 033). Its lock check found no locked limits beside the checkout it ran from, so it
+had nothing to compare and counts as not applicable. The block is still not signed off,
+because both targets of the specification's layer RC requirement are missed (see Known
+limitations). Each figure below names the run that measured it, and every power and IR
+figure rests on an estimate of the SRAM power.
+
+
+Hand-off views
+==============
+
+``make``, whose default target builds the views, takes the clock tree database through
+routing, the ECO stage and the finishing stage, and writes every view from the final
+database into ``build/views/``, in one session for each mode and corner. The ECO stage
+adds a delay cell at each end that routing left under 3 ps of FF hold, which on the final
+layout was one SRAM address pin (run 032). The GDS and the final DEF it is streamed from
+also stay in ``build/layout/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 10 40
+
+   * - View
+     - File in ``build/views/``
+     - Mode
+     - Corner
+     - Content and use at the top
+   * - GDS
+     - ``propus_bme.gds``
+     - any
+     - any
+     - The routed block merged with the standard cell layouts, for the chip's GDS merge,
+       DRC and LVS. The SRAM cells are empty, because the kit has no layout for them.
+   * - LEF
+     - ``propus_bme.lef``
+     - any
+     - any
+     - Outline, signal pins on M4 to M7, supply pins on M9, and obstructions on M1 to M8
+       over the whole outline, for floorplan, power grid and routing
+   * - Netlist
+     - ``propus_bme.v``
+     - any
+     - any
+     - Verilog of the routed block with stitched scan chains, without taps, fill and
+       decap, for the chip netlist, equivalence, netlist simulation and scan patterns
+   * - Liberty
+     - ``propus_bme_func_ss.lib``, ``propus_bme_func_tt.lib``, ``propus_bme_func_ff.lib``
+     - func
+     - SS, TT, FF
+     - Timing model of the ports, for chip timing with the block as a macro
+   * - Liberty
+     - ``propus_bme_capture_ss.lib``, ``propus_bme_capture_tt.lib``,
+       ``propus_bme_capture_ff.lib``
+     - capture
+     - SS, TT, FF
+     - Timing model with ``scan_en`` free and timed against both clocks, for timing the
+       chip's test controller
+   * - SPEF
+     - ``propus_bme_ss.spef``, ``propus_bme_tt.spef``, ``propus_bme_ff.spef``
+     - any
+     - SS, TT, FF
+     - Extracted parasitics of the routed block, for flat chip timing
+   * - SDC
+     - ``propus_bme.func.sdc``, ``propus_bme.shift.sdc``, ``propus_bme.capture.sdc``
+     - one each
+     - any
+     - Port budgets and exceptions of the mode as the views were timed, with
+       propagated clocks, the port references resolved to register clock pins and no
+       driving cells
+
+Shift has no timing model, because capture times the same ports at the same period with
+``scan_en`` free, which takes in the shift paths. Every view that contains SRAM timing
+rests on the typical-only SRAM model.
+
+The timing models hold the input checks with the block's 5% OCV derate included, but
+their clock-to-output arcs are written without it. They match the layout only when the
+top applies the SDC view's derates of 0.95 (early) and 1.05 (late) to the macro, as the
+read-back check below does. Without them every output reads optimistic at SS, in setup
+and hold alike, by 11 to 31 ps and about 21 ps on average, while the inputs do not move.
+These figures come from a scratch session that read run 032's func models at SS without
+the derates. The SDC views also derate the SRAM library cells by 10%, which only flat
+timing needs.
+
+``make check-views`` reads the LEF, the timing models and the netlist as the macro of a
+one-instance top, and compares its pins, sides, obstructions and the slack through every
+port in func and capture at each corner with the final layout timed from the SPEF and SDC
+views, within 1 ps. On the final layout it passes (run 032). In each func session 970 of
+the 974 port checks agree and in each capture session 1,010 of 1,018, the largest
+difference being 0.57 ps (``initial_ready``, ``core_clk`` hold, func at SS). The other 4
+checks in func and 8 in capture are those of ``core_rst_n`` and ``reg_rst_n``, which the
+check leaves out and names in its output. The timing models cannot carry the reset pins'
+constraints, so nothing compares the models' reset arcs with the layout, and the chip must
+time the reset pins by the constraints given under Timing, Reset pins.
+
+``make check-views-faults`` gives the check three damaged views (a LEF pin with the wrong
+direction, an obstruction over the supply pin layer and a setup arc moved by 5 ps), and
+the check fails each of them as it should (run 032).
 
 
 Outline and pins
 ================
 
-The core is sized from the synthesized cell area plus the SRAM area at 48% utilization
-with a 4:1 aspect ratio, and the die adds a margin of 2.16 um on every side. The RTL is
-frozen, and its netlist fixes the die at 441.6 by 113.7 um and the core at 437.2 by
-109.4 um (run 019).
+The die is 441.6 by 113.7 um (50,191.9 um2) and the core 437.2 by 109.4 um, with a
+margin of 2.16 um on every side (run 033). The core was sized at RTL freeze from the
+synthesized cell area plus the SRAM area at 48% utilization with a 4:1 aspect ratio. The
+SRAM row spans 412.5 um, centered on the core, at its north edge, and the logic band
+under it is 61.3 um high, up to the SRAM halo at y = 63.5 um (final layout, run 032).
 
-The SRAM row spans 412.5 um, centered on the core, at the core's north edge. The logic
-band under it is 61.32 um high (run 006), and the west pins are kept beside the band,
-below the SRAMs' halo.
+The signal pins keep to three edges, each next to the logic that serves it. Tile fill and
+initial vectors come in over the center of the north edge, where the fill unit and the
+sequencer sit under the center channel. The refined vectors leave from the south edge
+under the compare unit. The register port, clocks, resets and scan share the west edge
+beside the register side of the configuration logic, below the SRAM halo. The east edge
+has no pins.
 
-.. list-table:: Signal pins
+.. list-table:: Signal pins on the final layout (run 032)
    :header-rows: 1
-   :widths: 12 30 8 12 38
+   :widths: 9 31 7 9 44
 
    * - Edge
      - Ports
@@ -42,58 +139,47 @@ below the SRAMs' halo.
      - Layers
      - Position
    * - North
-     - ``fill_*``, ``initial_*``
+     - ``fill_valid``, ``fill_ready``, ``fill_frame``, ``fill_column``, ``fill_row``,
+       ``fill_data``, ``initial_valid``, ``initial_ready``, ``initial_vector``
      - 310
      - M5, M7
-     - Within 80 um centered on the core's center, over the center channel and the
-       innermost SRAM of each group
+     - x = 180.9 to 260.8 um, within 80 um centered on the core's center at
+       x = 220.8 um. The handshake, frame, column and row pins and the initial vector
+       take the west end of the stretch (x = 180.9 to 184.4 um) among the first bits of
+       ``fill_data``, whose other bits run east to 260.8 um.
    * - South
-     - ``refined_*``
+     - ``refined_valid``, ``refined_ready``, ``refined_vector``
      - 66
      - M5, M7
-     - Within 60 um centered on the core's center, under the middle of the logic band
+     - x = 190.9 to 194.4 um, at the west end of the 60 um stretch allowed around the
+       center (x = 190.8 to 250.8 um)
    * - West
-     - ``config_*``, ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
+     - ``config_*`` (79 pins), ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``,
        ``scan_en``, ``test_mode``
      - 85
      - M4, M6
-     - Between the core's south edge and the SRAM halo (y = 2.16 to 63.48 um in
-       run 006)
+     - y = 2.2 to 63.4 um, between the core's south edge and the SRAM halo. Request,
+       write, address and acknowledge at y = 45.8 to 49.1 um, read data at 36.9 to
+       51.3 um, write data over the whole stretch. ``core_clk`` at y = 54.7 um,
+       ``scan_en`` at 47.1, ``reg_rst_n`` at 43.8, ``reg_clk`` at 43.0, ``core_rst_n``
+       at 32.4 and ``test_mode`` at 31.5 um.
    * - West
      - ``scan_in``, ``scan_out``
      - 16
      - M4
-     - Same stretch as above, one pair per chain in chain order from the bottom, with
-       ``scan_in[n]`` 0.96 um above ``scan_out[n]``
+     - One pair for each chain in chain order, from y = 5.5 um (chain 0) to 60.1 um
+       (chain 7), 7.66 um apart, with ``scan_in[n]`` 0.96 um above ``scan_out[n]``
 
-For example, the core's center is at x = 220.8 um, so the north pins lie between
-x = 180.8 and 260.8 um and the south pins between 190.8 and 250.8 um. The
-pin placer chooses the exact position and layer of each pin inside its stretch, so the
-top should take positions from the LEF rather than from these notes.
-
-Layers and supplies
--------------------
+The pin placer chooses the exact position and layer of each pin inside its stretch, so
+the top should take positions from the LEF rather than from this table. The table was
+read from the final DEF (run 032), every pin lies inside the stretch that the floorplan
+gives its edge, and the LEF view carries the same pins, as its read-back check shows.
 
 Signals stay on M1 to M7 inside the block, and the router uses M2 to M7 (M1 carries cell
 pins only). M8 and M9 carry power only. The SRAMs block M1 to M4, so the block's own
 routes cross them on M5 to M7. The block uses every layer up to M9 over its whole area,
-so the chip should plan no routes across it.
-
-There is one supply pair, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps,
-and a mesh of M7 and M8 straps every 10.8 um and M9 straps every 21.6 um. The supply pins
-are the M9 straps, which run north to south over the full height of the core. Each strap
-is 1.6 um wide, the VDD and VSS straps of a pair are 3.2 um apart center to center, and
-the pairs repeat every 21.6 um, which gives 20 pins on each rail (run 022). The exact
-positions are in the LEF.
-
-The top's grid must join the block on these M9 straps. M8 and M9 inside the outline
-belong to the block's mesh, so the top cannot lay its own M8 or M9 straps across the
-block. It can continue its M9 straps onto the block's straps at the north and south edges,
-which needs its M9 pitch and offset to line up with the block's, or it can drop onto them
-from a layer above M9. Every VDD strap and every VSS strap should be joined, because the
-IR figures below assume that the current enters at all of them. Note that the block's
-analysis feeds each strap along its whole length (run 022), so a top that joins the straps
-only at the north and south edges adds the drop along them to the block's.
+and the LEF obstructs M1 to M8 over the outline, so the chip should plan no routes
+across it.
 
 
 Clocks
@@ -101,12 +187,12 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 18 36
+   :widths: 14 12 16 20 38
 
    * - Clock
      - Pin
-     - Functional mode
-     - Shift mode
+     - func
+     - shift and capture
      - Domain
    * - ``core_clk``
      - West
@@ -119,73 +205,30 @@ Clocks
      - 10 ns
      - Register port, held configuration registers, request side of the handshake
 
-The two clocks are asynchronous, and the chip needs no phase or frequency relation
-between them. Inside the block only the configuration handshake crosses, through
-two-flop synchronizers. The block is timed with 30 ps of setup and 10 ps of hold
-uncertainty and 5% OCV, with setup and hold checked at SS (0.63 V, 100 C) and at FF.
-Jitter on either clock beyond that uncertainty is not covered by the block's timing.
+The two clocks are asynchronous, and the chip needs no phase relation between them. In
+func ``core_clk`` must run at least four times as fast as ``reg_clk`` (see Known
+limitations). Inside the block only the configuration handshake crosses, through two-flop
+synchronizers, and each crossing is bounded by one period of its receiving clock in every
+mode. In shift and capture the tester drives both clocks at 10 ns, and a capture pulses
+one of them only (see Test).
 
-Port budgets
-------------
-
-The port budgets in Propus-BME interface, Port timing, count from the mean clock arrival
-at the block's registers, not from the clock pin. For example, the 410 ps input delay of
-the fill port means that the fetch unit's fill outputs must settle at the pins within
-410 ps of the ``core_clk`` edge as the average register inside the block sees it. The
-block's clock insertion delay therefore does not appear in the budget. The top's tree
-must balance the block's clock pins against its own registers as if each pin were a sink
-with the block's mean insertion delay behind it. The arrivals at the registers are as
-follows.
-
-.. list-table:: Clock arrival at the registers after the pin (runs 013 and 018)
-   :header-rows: 1
-
-   * - Clock
-     - SS
-     - FF
-   * - ``core_clk``
-     - 312 to 349 ps
-     - 189 to 217 ps
-   * - ``reg_clk``
-     - 145 to 157 ps
-     - 84 to 93 ps
-
-The mean of ``core_clk`` at SS is about 330 ps, so a top that balances to the clock pin
-instead will lose about 330 ps of the budget of every core port, which would leave the
-fill port 80 ps of its 410 ps.
-
-Sign-off also holds the block's port registers within 30 ps of that mean, so the mean is
-a fair reference for each of them. On the final layout they sit within -8.7 to +10.1 ps
-of it (run 024).
-
-Every signal port meets a buffer (BUFx2_ASAP7_75t_L) before any logic (run 020). The
-clock ports and ``test_mode`` have none, ``scan_en`` meets the two spine buffers of the
-scan enable tree instead, and ``config_wdata[31:28]`` have no load. Hold repair
-turned a few of the input buffers into delay cells, for example the one on
-``scan_in[7]``. The paths from input ports are padded to 17 ps of hold slack at FF,
-7 ps above the hold margin of the routing stage, because that stage reads both corners
-in one session and sees them 5.4 to 6.3 ps better than sign-off does (run 023). At
-sign-off the worst FF hold slack is no longer on a port path but at an SRAM write data
-pin, with 6.2 ps (run 024).
-
-The block's SDC places its port delays with ``at_mean_arrival``, a procedure that it
-reads from the sign-off command's installation. Before the clock tree it gives a plain
-``-clock``, and afterwards a ``-reference_pin`` at the register nearest the mean. A
-chip-level timing run that reads the block SDC needs that procedure, or the same
-reference given another way.
+The block is timed with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV, with
+setup and hold checked at SS (0.63 V, 100 C) and at FF. Jitter on either clock beyond
+that uncertainty is not covered by the block's timing.
 
 
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low, one for each clock
-domain. Each passes through a reset synchronizer in its own domain, so assertion takes
-effect at once and release is synchronous to the domain's clock. The clock must
+``core_rst_n`` and ``reg_rst_n`` are active low, one for each clock domain. In func each
+is asynchronous and passes through a reset synchronizer in its own domain, so assertion
+takes effect at once and release is synchronous to the domain's clock. The clock must
 therefore run while a reset is released, and it need not run while the reset is
 asserted. The ready, valid and acknowledge outputs of a domain are low from the moment
-its reset asserts. The reset ends at the edge at which the synchronized reset is
+its reset asserts. The reset ends at the edge R at which the synchronized reset is
 released, the second rising edge of the domain's clock after the pin rises in
-simulation.
+simulation. In shift and capture ``test_mode`` bypasses the synchronizers, and each
+reset pin acts on its domain directly (see Test).
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -197,7 +240,7 @@ simulation.
    * - Both, as at power-up
      - Every port is closed. The register side sends the default thresholds and
        weights to the core, and ``config_ack`` and ``initial_ready`` stay low until
-       that copy has completed, a few ``reg_clk`` cycles after both resets end.
+       that copy has completed.
      - Program the registers if the defaults do not suit, preload the band, then send
        vectors (see Bring-up).
    * - Core alone
@@ -213,14 +256,54 @@ simulation.
      - Write the thresholds and weights again if the chip uses other values. The core
        ports run on, and the band stays valid.
 
-At power-up both resets must be asserted while the supplies come up, and both clocks must
-be running before either is released. The order of release is free, but the register
-port answers nothing until the core is out of reset and has taken its first copy (see
-Known limitations). Releasing ``core_rst_n`` first, or both together, keeps that stall to
-the few cycles of the first copy. Once both are out, STATUS reads 0x0000_0002.
+Reset sequence
+--------------
 
-The exact cycles at which each port rises after a reset, and what happens to a transfer
-offered in the first cycle after it, are given in Propus-BME interface, Resets.
+At power-up both resets must be asserted while the supplies come up, with ``test_mode``
+and ``scan_en`` at 0, and both clocks must be running before either is released. The
+order of release is free, but the register port answers nothing until the core is out of
+reset and has taken its first copy (see Known limitations). Releasing ``core_rst_n``
+first, or both together, keeps that stall to the few cycles of the first copy. Once both
+are out, STATUS reads 0x0000_0002.
+
+The first access after each reset is taken at the following edges, counted in RTL
+simulation at the functional periods with no update in progress. R is the end of the
+reset of the port's own domain, and a transfer offered in the first cycle after R is
+taken at the first edge at which its ready or acknowledge is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - Case
+     - ``fill_ready``
+     - ``initial_ready``
+     - ``config_ack`` for a request waiting from the first cycle after R
+   * - Both resets released together, or the core first
+     - R + 2
+     - About 24 ns after the register side's R
+     - R + 7
+   * - Register reset released first
+     - R + 2
+     - R + 5
+     - About four ``reg_clk`` cycles after ``initial_ready`` rises
+   * - Core reset alone, held for three ``reg_clk`` cycles or more
+     - R + 2
+     - R + 5
+     - Not delayed for reads
+   * - Core reset alone, shorter
+     - R + 2
+     - About three ``reg_clk`` cycles after the pin fell, because the register side
+       must first see that the core has lost its copy
+     - Not delayed for reads
+   * - Register reset alone
+     - Not affected
+     - Low for a cycle or two around the copy
+     - R + 7
+
+In silicon each synchronizer on the way can add one cycle of its clock to these counts.
+What happens to a transfer offered during a reset, and which writes wait, is given in
+Propus-BME interface, Resets.
 
 
 Bring-up
@@ -277,8 +360,9 @@ which it sends them sets the rate:
        plus 80 cycles of block m - 2).
 
 The 96 cycles assume that ``refined_ready`` stays high and that no register is written.
-The specification's budget is 106 cycles per block. The rate figures are derived from
-the pipeline and have no run record yet.
+The specification's budget is 106 cycles per block. The bench run ``workload`` gives the
+96 cycles (run 033), ``fill_hold`` shows the 180 (run 027), and the figure of about 106 is
+derived from the pipeline.
 
 A row reload may start only after the row's last vector has been taken, and a core reset
 needs a full reload. The engine does not detect a broken order rule, and it returns a
@@ -306,114 +390,302 @@ defaults, for as long as the core is held in reset. A bus bridge with a time-out
 allow for both.
 
 
-Scan
+Timing
+======
+
+Port budgets
+------------
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Ports
+     - func
+     - shift
+     - capture
+   * - ``fill_valid``, ``fill_frame``, ``fill_column``, ``fill_row``, ``fill_data``
+     - 410 ps
+     - 5 ns
+     - 5 ns
+   * - ``initial_valid``, ``initial_vector``, ``refined_ready``
+     - 450 ps
+     - 5 ns
+     - 5 ns
+   * - ``fill_ready``, ``initial_ready``, ``refined_valid``, ``refined_vector``
+     - 360 ps
+     - 5 ns
+     - 5 ns
+   * - ``config_*``
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 6
+     - 454.5 ps
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - 5 ns against ``core_clk`` and against ``reg_clk``
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``core_rst_n``, ``reg_rst_n``
+     - asynchronous (see Reset pins)
+     - 5 ns against the pin's own clock
+     - 5 ns against the pin's own clock
+
+A figure on an input is the input delay, the time after the clock edge by which the
+outside has settled it, and a figure on an output is the output delay, the time the
+outside needs before the next edge. Every minimum delay is 0, so hold is checked
+against the same edge. The figures of the functional ports in func and of the register
+port are the specification's, the test modes give every other port half of its clock's
+period, and the scan ports keep half of their chain's period in func too. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF in every mode.
+
+The budgets count from the mean clock arrival at the block's registers, not from the
+clock pin. For example, the 410 ps input delay of the fill port means that the fetch
+unit's fill outputs must settle at the pins within 410 ps of the ``core_clk`` edge as the
+average register inside the block sees it. The block's clock insertion delay therefore
+does not appear in the budget. The top's tree must balance the block's clock pins against
+its own registers as if each pin were a sink with the block's mean insertion delay behind
+it. The arrivals at the registers are as follows, with the 5% derates. The range runs
+from the earliest early arrival to the latest late arrival at any register, as
+``make measure`` reads them on the routed database (run 032). The mean is the one that
+sign-off takes as the reference of the budgets (run 033).
+
+.. list-table:: Clock arrival at the registers after the pin, final layout
+   :header-rows: 1
+
+   * - Clock
+     - SS, range
+     - SS, mean
+     - FF, range
+     - FF, mean
+   * - ``core_clk``
+     - 258 to 327 ps
+     - 296.7 ps
+     - 156 to 202 ps
+     - 181.1 ps
+   * - ``reg_clk``
+     - 120 to 144 ps
+     - 131.4 ps
+     - 70 to 85 ps
+     - 77.9 ps
+
+A top that balances to the clock pin instead will lose about 297 ps of the budget of every
+core port at SS, which would leave the fill port 113 ps of its 410 ps.
+
+Sign-off also holds the block's port registers within 5% of the period of that mean
+(45.5 ps for ``core_clk`` in func), so the mean is a fair reference for each of them. On
+the final layout the farthest port register on ``core_clk`` sits 8.1 ps from the mean in
+func at SS, and the farthest on ``reg_clk`` 2.4 ps at FF (run 033). In capture, where
+``scan_en`` makes every register a port register, the farthest sits 13.5 ps away.
+``make measure`` puts the port registers within -6.9 to +7.3 ps (``core_clk``) and -1.6 to
++1.4 ps (``reg_clk``) of the mean at SS on the routed database (run 032).
+
+The block's own constraints place the port delays with ``at_mean_arrival``, a procedure
+that they read from the sign-off command's installation. Before the clock tree it gives
+a plain ``-clock``, and afterwards a ``-reference_pin`` at the register nearest the mean.
+The SDC views carry the resulting reference pins, so flat chip timing reads them as they
+are. A chip-level run that reads the block's own constraints needs that procedure, or the
+same reference given another way.
+
+Reset pins
+----------
+
+The reset pins are constrained differently in each mode. The timing models cannot carry
+these constraints, and the views' read-back check leaves both pins out (see Hand-off
+views). The chip must therefore time ``core_rst_n`` and ``reg_rst_n`` by the following
+constraints, which the SDC views also carry, and never by the timing models.
+
+* In func each reset pin is asynchronous. It is bounded by one period of its clock from
+  the pin to every flop it reaches, ignoring clock latency, and it has no hold check. The
+  chip owes it only a clean edge.
+* In shift and capture it is a data input of its domain, with an input delay of 5 ns,
+  half the test period, and a minimum of 0 after the mean arrival of its clock, so its
+  hold check is kept. Its paths through the bypass to ``fill_ready``, ``initial_ready``
+  and ``refined_valid``, or to ``config_ack`` and ``config_rdata``, have two test
+  cycles, which holds only while the tester keeps the rule for reset changes (see Test).
+
+The models get these pins wrong in both modes. The func models time each reset pin as a
+clocked input, so they take off the clock latency inside the block, which the bound from
+the pin does not. At SS they read ``core_rst_n`` 193 ps and ``reg_rst_n`` 99 ps
+optimistic. The capture models keep the removal checks of the synchronizer clears, which
+the constraints leave untimed in the test modes because those stages then drive only the
+unselected input of the bypass, and they read the hold of the reset pins up to 117 ps
+pessimistic at SS. These differences come from the slack files that run 032's read-back
+check writes for both sides, including the pins that it leaves out of the comparison.
+
+Timed by the block's own constraints, the reset pins have +54.9 ps (``core_rst_n``) and
++51.2 ps (``reg_rst_n``) of hold at FF in shift and capture (run 033).
+
+Port buffers and hold
+---------------------
+
+Every signal port meets a buffer or a delay cell before any logic, which sign-off checks
+(run 033). Placement puts a ``BUFx2_ASAP7_75t_L`` on each port (run 020), and later
+repair resizes these buffers and puts hold cells in front of some of them. On the final
+layout the first cell behind a port is a buffer from ``BUFx2`` to ``BUFx6f`` or one of the
+hold cells ``HB1xp67`` and ``HB2xp67`` (run 032). The clock ports drive the roots of their trees,
+``scan_en`` drives three buffers of its tree 79 to 86 um east of the pin, and
+``config_wdata[31:28]`` have no load.
+
+The paths from input ports are padded to 17 ps of hold slack at FF on global routes, 7 ps
+above the hold margin of the routing stage, because that stage reads both corners in one
+session and sees them 5.4 to 6.3 ps better than sign-off does (run 023). In the sign-off
+of the final layout (run 033) the worst hold slack from an input port is +14.6 ps at FF,
+from ``initial_vector[27]``. The worst setup slack at SS is +24.1 ps, in func at
+``u_adder_tree.g_column[14].pair_register[25]``, and the worst hold slack at FF is
++7.3 ps in every mode, at the SI pin of ``g_group[1].g_bank[1].u_bank.stack[65]``.
+
+
+Test
 ====
 
 The block has full scan with eight chains. Chains 0 to 6 run on ``core_clk`` and chain 7
 on ``reg_clk``. The kit's scan flop has a QN output only, so every flop inverts, and a
-chain of odd length returns its input inverted. The chains are stitched by location
-after global placement and begin and end near the west edge. The reset synchronizers are
-kept off the chains. The lengths and polarities are those of the final netlist. In the
-placed netlist of run 006 the core chains hold 1,674 or 1,675 flops each and the
-register chain 305.
+chain of odd length returns its input inverted. The chains are stitched by location after
+global placement, with their pins on the west edge. The reset synchronizers are kept off
+the chains. In the final netlist chains 0 and 3 hold 1,675 flops, chains 1, 2, 4, 5 and 6
+hold 1,674, and the register chain 306, which makes 12,026 of the 12,030 flops, the other
+four being the reset synchronizers (run 032, scan chain report). Every clock gate takes
+``scan_en`` on its SE pin, so all clocks reach their flops during shift.
 
 .. list-table:: Test pins by mode
    :header-rows: 1
-   :widths: 20 12 12 56
+   :widths: 20 12 12 16 40
 
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
+   * - Pin
+     - func
+     - shift
+     - capture
      - Notes
-   * - Functional
+   * - ``test_mode``
      - 0
-     - 0
-     - Normal operation.
-   * - Shift
      - 1
      - 1
-     - Both clocks at 10 ns. The reset synchronizers pass their reset pins straight
-       through, so the resets act at once.
-   * - Capture
-     - 1
+     - Static in every mode. At 1 each reset synchronizer passes its pin straight to
+       its domain.
+   * - ``scan_en``
      - 0
-     - Uses the functional paths, which the functional mode times. Both reset pins must
-       stay released across an at-speed capture, because the path from a reset pin
-       through the bypass is timed only at the shift period.
+     - 1
+     - 0 for launch and capture, 1 to unload
+     - Switches only at the tester rate and must settle within 5 ns after the mean
+       arrival of each clock
+   * - ``scan_in``, ``scan_out``
+     - idle
+     - chain data
+     - chain data
+     - Half of the chain's clock period in every mode
+   * - ``core_rst_n``, ``reg_rst_n``
+     - asynchronous resets
+     - data inputs
+     - data inputs, released across the at-speed pulses
+     - In the test modes each pin acts on its domain at the next edge
 
-``scan_in`` and ``scan_out`` have input and output delays of half the period of their
-chain's clock. ``scan_en`` is timed on ``core_clk`` with half the period in both modes,
-which is 454.5 ps in the functional mode, so the top must deliver it as an at-speed
-signal. ``test_mode`` is static in each mode and has no port budget. Every clock gate
-takes ``scan_en`` on its SE pin, so all clocks reach their flops during shift.
+Test is launch-on-capture, and the chip's test controller must keep to this protocol,
+whose reasons are in Propus-BME plan, Test:
+
+#. Change ``test_mode`` only while both resets are asserted, on entering and on leaving
+   test, and release the resets after leaving test as at power-up. No mode times a change
+   of ``test_mode``, and with both resets low the bypass passes 0 either way.
+#. Shift with ``scan_en`` at 1 and both clocks at 10 ns.
+#. Drop ``scan_en`` at the tester rate and leave at least one 10 ns cycle before the
+   launch pulse.
+#. Launch and capture with two pulses of one clock, on ``core_clk`` 909 ps apart, with
+   ``scan_en`` at 0 and both resets released. Never pulse both clocks in one capture,
+   because the paths between the domains are timed only as asynchronous crossings.
+#. Raise ``scan_en`` at the tester rate and shift the result out.
+#. Change a reset pin only in a test cycle in which the tester strobes none of
+   ``fill_ready``, ``initial_ready``, ``refined_valid``, ``config_ack`` and
+   ``config_rdata``. Through the bypass a reset pin gates these outputs, and that path is
+   timed over two test cycles.
+
+The capture timing models give ``scan_en`` its setup and hold arcs against both clocks,
+so the chip can time its test controller against the 5 ns budget. At-speed test covers
+the functional paths of the core, because the launch and capture pulses use them. The
+register side runs at 10 ns in every mode.
 
 
-Hand-off views
-==============
+Power and supplies
+==================
 
-The views below are what ``make`` writes (target ``views``, the default). It takes the
-clock tree database through routing, the ECO stage and the finishing stage, and every
-view comes from the final database. The ECO stage adds a delay cell at each end that
-routing left under 3 ps of FF hold, and on the final layout it found none (run 023).
-The views go to ``build/views/`` under the block's name, one session for each corner,
-and the GDS and the final DEF it is streamed from go to ``build/layout/``.
+Power
+-----
 
-.. list-table::
+The testbench's sustained workload gives the activity, and sign-off reads the block's
+power from it at TT in func. On the final layout that is 116.4 mW over a workload of
+2,995 ns (run 033).
+
+.. list-table:: Power of the workload on the final layout (run 033)
    :header-rows: 1
-   :widths: 14 22 36 28
 
-   * - View
-     - File
-     - Content
-     - Use at the top
-   * - GDS
-     - ``final.gds``
-     - The routed block merged with the standard cell layouts. The SRAM cells are
-       empty, because the kit has no layout for them.
-     - Chip GDS merge, DRC and LVS
-   * - LEF
-     - ``propus_bme.lef``
-     - Outline, signal pins on M4 to M7, supply pins on M9, obstructions
-     - Floorplan, power grid, routing
-   * - Liberty, SS and FF
-     - ``propus_bme_ss.lib``, ``propus_bme_ff.lib``
-     - Timing model of the ports at each corner
-     - Chip timing with the block as a macro
-   * - Netlist
-     - ``propus_bme.v``
-     - Verilog of the routed block with stitched scan chains, without taps, fill and
-       decap
-     - Chip netlist, equivalence, netlist simulation, scan patterns
-   * - SPEF, SS and FF
-     - ``propus_bme_ss.spef``, ``propus_bme_ff.spef``
-     - Extracted parasitics of the routed block
-     - Flat chip timing
-   * - SDC
-     - ``propus_bme.sdc``
-     - The functional mode as the views were timed, with propagated clocks and
-       without the driving cells
-     - Port budgets and exceptions for chip timing
+   * - Part
+     - Power
+   * - Standard cells, clock tree included
+     - 35.1 mW
+   * - SRAMs, the specification's 5 mW each
+     - 50.0 mW
+   * - SRAMs, internal power from their Liberty
+     - 29.7 mW
+   * - SRAMs, leakage from their Liberty
+     - 1.3 mW
+   * - SRAMs, switching of the read-data nets they drive
+     - 0.3 mW
+   * - Total
+     - 116.4 mW
 
-The shift mode has no view of its own. Its constraints are the block's shift-mode file
-and the file shared by both modes.
+The SRAM share, 81.3 mW, is an estimate. The specification takes each SRAM as 5 mW, its
+own estimate for a model that carries no characterized power, and sign-off adds those 5
+mW to every SRAM on top of what the SRAM Liberty gives. That Liberty part, 31.3 mW, is
+almost all the clock pin's internal energy of 1.345 pJ on each edge. The SRAM clocks
+toggle on every ``core_clk`` cycle, so each SRAM draws 2 x 1.345 pJ x 1.1 GHz = 2.96 mW
+from its clock pin, 29.6 mW for the ten. The address, enable and data pins add 0.07 mW
+at 0.013 pJ a transition, and the leakage is 128.9 uW for each SRAM. Each SRAM therefore
+counts as about 8.1 mW, which is more than the specification's 5 mW, and the total power
+and every drop figure below rest on this estimate. Of the standard-cell part the clock
+network takes 5.4 mW, and the leakage of the whole block is 1.37 mW.
 
-Every view that contains SRAM timing rests on the typical-only SRAM model, and every view
-that contains power rests on the 5 mW estimate per SRAM.
+Supply pins
+-----------
 
+There is one supply pair, VDD and VSS. The grid has M1 and M2 rails, M5 and M6 straps,
+and a mesh of M7 and M8 straps every 10.8 um and M9 straps every 21.6 um. The supply pins
+are the M9 straps, 20 on each rail, which run north to south over the full height of the
+core (y = 2.2 to 111.5 um). Each strap is 1.6 um wide. The VDD straps are centered at
+x = 16.16 + 21.6 k um and the VSS straps 3.2 um west of them, at x = 12.96 + 21.6 k um,
+for k = 0 to 19 (final layout, run 032). The exact shapes are in the LEF.
+
+The top's grid must join the block on these M9 straps. M8 and M9 inside the outline
+belong to the block's mesh, so the top cannot lay its own M8 or M9 straps across the
+block. It can continue its M9 straps onto the block's straps at the north and south edges,
+which needs its M9 pitch and offset to line up with the block's, or it can drop onto them
+from a layer above M9. Every VDD strap and every VSS strap should be joined, because the
+IR figures below assume that the current enters at all of them. Note that the block's
+analysis feeds each strap along its whole length as an ideal supply (run 033), so a top
+that joins the straps only at the north and south edges adds the drop along them to the
+block's.
 
 IR drop
-=======
+-------
 
-The specification allows 3% static drop per rail. The SRAM models carry no power, so
-each SRAM is taken as 5 mW, an estimate. With that, sign-off reads 116.5 mW for the
-block and a static drop of 1.84% (12.9 mV) on VDD and 2.38% (16.7 mV) on VSS on the
-final layout (run 024). Both worst points lie in the top row of the center channel.
-Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
+The specification allows 3% static drop per rail. Sign-off computes the drop at the
+workload's power, so each SRAM draws its estimated 8.1 mW in it. On the final layout it
+reads 1.76% (12.3 mV) on VDD and 2.26% (15.8 mV) on VSS, both worst in the top row of the
+center channel, at x = 225.2 and 223.6 um (run 033). Sign-off takes its percentages of
+0.7 V, so its 3% is 21 mV.
 
 The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
 drop of the top's grid to those straps adds to the block's, so the two levels must share
-the 3%. As measured, the block leaves the top 1.16 points (about 8 mV) on VDD and
-0.62 points (about 4 mV) on VSS. For example, a top grid that loses 5 mV on VSS to the
+the 3%. On the final layout the block leaves the top 1.24 points (about 8.7 mV) on VDD and
+0.74 points (about 5.2 mV) on VSS. For example, a top grid that loses 6 mV on VSS to the
 block's pins would take the total over the limit. The block's share must be agreed with
 the chip, and the block's grid is then checked against that share rather than the whole
 limit.
@@ -422,19 +694,50 @@ limit.
 Known limitations
 =================
 
-* **Clock ratio for the register reset.** A register reset loads the defaults one
-  ``reg_clk`` edge after it drops the configuration request, which keeps a copy under
-  way from sampling words in the middle of a change as long as ``core_clk`` runs at
-  least four times faster than ``reg_clk``. At 1.1 GHz against 100 MHz this holds with
-  room to spare.
+* **Clock ratio for the register reset.** A register reset drops the configuration
+  request at its first ``reg_clk`` edge and loads the defaults one edge later. A core copy
+  under way sees the request fall within three ``core_clk`` cycles, before the words
+  change, only while ``core_clk`` runs at least four times as fast as ``reg_clk``. In func
+  the ratio is eleven. In shift and capture both clocks run at 10 ns, where the handshake
+  carries no configuration. Simulation takes all old or all new values, so no test shows
+  a violation of the ratio.
 * **Register port stall while the core is held in reset.** After a register reset
   ``config_ack`` stays low, reads included, until the core has taken the copy of the
   defaults, which cannot happen while ``core_rst_n`` is low. During a core reset alone,
   reads go on but THRESHOLD and WEIGHT writes wait in the same way. Software should
-  therefore not access the block while ``core_rst_n`` is held low.
+  therefore not access the block while ``core_rst_n`` is held low, and a bus bridge with
+  a time-out must allow for the stall.
 * **Typical-only SRAM timing.** The SRAM model has a typical view only. It is derated by
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.
-* **SRAM power.** Each SRAM is taken as 5 mW, so power and IR results are estimates.
+* **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus 3.1 mW
+  from its Liberty (see Power), so power and IR results are estimates.
+* **Layer RC requirement open.** Both targets of the specification's layer RC
+  requirement are missed on the final layout. Only 64.0% of the routed nets over 20 um
+  have an estimated capacitance within 10% of extraction, against 90%, and 10 of the 500
+  worst setup ends lie more than 20 ps from their extracted slack, the worst by 31.0 ps
+  (run 032). Both stand as open items of sign-off with their figures and causes
+  (Propus-BME plan, Layer RC), and they are why the block is not signed off. The stage
+  margin requirement holds (run 032). Sign-off times the block on extraction, so the
+  misses affect only how far the estimates before routing can be trusted.
+* **Reset assertion crossing not verified.** The assertion of each reset reaches the
+  synchronous resets at once through its synchronizer's clear. Sign-off's crossing check
+  lists this path under the scheme "other", which it accepts on its written reason alone
+  and does not verify. The reason is that a flop that samples the change may be unsettled
+  for one cycle and takes its reset value at the next edge while the reset is held, and
+  that every ready, valid and acknowledge port is held low by the synchronized reset
+  meanwhile, while release is synchronous. Nothing else checks it.
+* **Reset pins outside the views check.** ``make check-views`` leaves ``core_rst_n`` and
+  ``reg_rst_n`` out of its comparison (4 port checks in each func session and 8 in each
+  capture session), because the timing models cannot carry their constraints. The func
+  models read them optimistic and the capture models pessimistic (see Reset pins), and
+  nothing checks the models' reset arcs. The chip must time these pins by the
+  constraints in Reset pins or the SDC views.
+* **Reset-to-port paths in the test modes rest on the tester program.** In shift and
+  capture the paths from each reset pin through the bypass to ``fill_ready``,
+  ``initial_ready``, ``refined_valid``, ``config_ack`` and ``config_rdata`` are timed over
+  two test cycles. That is correct only while the tester changes a reset pin in a test
+  cycle in which it strobes none of these outputs (see Test). The plan gives the argument,
+  but it rests on the tester program, and no proof or testbench in the project checks it.
 * **No fetch-order check.** The engine trusts the fetch unit's order and does not flag a
   band that breaks it.
