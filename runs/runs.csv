@@ -33,3 +33,4 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 033,2026-12-20,59db3bc,signoff,24.1,0.0,7.3,0,0,24672,"whole sign-off of run 032's layout with --record: SIGNOFF PASS, 27 checks; lock had no locked folder beside the scratch checkout; power 116.4 mW, drop 2.26%"
 034,2026-12-20,74a4373,signoff,24.1,0.0,7.3,0,0,24672,"make signoff from a clean clone: the same netlist and final DEF byte for byte; SIGNOFF PASS, 29 checks with lock and record; scan, reset and views pass; measurements fail on requirement 7 (64.0%, 10 ends over 20 ps)"
 035,2026-12-20,74a4373,release,24.1,0.0,7.3,0,0,24672,"signoff run --release on run 034's build: SIGNOFF PASS, 29 checks, nothing listed as open; the requirement 7 rows are the project's own"
+036,2026-12-20,0939838,release,24.1,0.0,7.3,0,0,24672,"release 1.0: make signoff from a clean clone and signoff run --release on commit 0939838 (tag v1.0): SIGNOFF PASS both, nothing open; final DEF as run 032; measurements fail on requirement 7 alone"
