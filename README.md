@@ -55,13 +55,13 @@ because the SRAM model carries no characterized power, and so are the drop figur
 
 Version 1.0 is tagged `v1.0`, on the commit that first carries this section. A clean clone
 of it, built and checked by `make signoff` and by `signoff run --release`, gives the
-figures of the table above; the records of those two runs follow the tag in `runs/`. The
+figures of the table above (run 036, recorded after the tag). The
 same runs on commit 74a4373, whose flow inputs are the same, rebuilt the layout byte for
 byte (run 034), and the release check passed with nothing listed as open (run 035).
 
 - Signed off by the sign-off command: function, logic, timing in func, shift and capture
   at SS, TT and FF, layout, DRC and LVS, goals and record (runs 033 and 034), and the
-  release check (run 035).
+  release check (runs 035 and 036).
 - Project checks that pass: scan shift through every chain, four-state reset on RTL and
   netlist, utilization, threshold share, clock arrivals, stage margins, and the views'
   read-back check.
