@@ -152,8 +152,11 @@ Ports
      - core, reg
      - Chain outputs (0 in the RTL, driven by the stitched chains in the netlist)
 
-Every functional output is a flop. The ready, valid and acknowledge outputs are their flop ANDed
-with the domain's synchronized reset, and they leave reset low.
+Every functional output is a flop. In func the ready, valid and acknowledge outputs and the read
+data are their flop ANDed with the second stage of their domain's reset synchronizer, and
+``initial_ready`` also with the register reset as the core side of the configuration takes it
+(see Resets). In shift and capture ``test_mode`` opens these gates, so every output is its flop
+alone. The outputs leave reset low.
 
 
 Transfers
@@ -289,7 +292,7 @@ writes, and bits outside the listed fields read 0 and ignore writes.
      - STATUS
      - RO
      - [0] update_pending, [1] core_configured
-     - see below
+     - 0x0000_0002
    * - 0x008
      - THRESHOLD
      - RW
@@ -301,10 +304,13 @@ writes, and bits outside the listed fields read 0 and ignore writes.
      - [15:0] weight of class c (0 to 2) at ring r (0 to 4)
      - see the table below
 
-update_pending is 1 from the acknowledge of a THRESHOLD or WEIGHT write, and from a
-register reset, until the core has taken a copy that contains the value. core_configured
-is 1 when the core has taken a copy since its last reset, as seen through a synchronizer.
-With both resets over and nothing being written, STATUS reads 0x0000_0002.
+update_pending is 1 from the acknowledge of a THRESHOLD or WEIGHT write until the core has
+taken a copy that contains the value, and 0 otherwise. It reads 0 from the end of a register
+reset on, because the core's copy then already holds the defaults. core_configured always
+reads 1, because the core's copy holds a complete set of values at all times. It is kept so
+that software written for release 1.0, which waits for it after a reset, runs unchanged. With
+nothing being written, STATUS therefore reads 0x0000_0002 at every access, the first one
+after either reset included.
 
 .. list-table:: WEIGHT registers and their reset values
    :header-rows: 1
@@ -371,19 +377,23 @@ the same way and has no effect.
 
 A write to THRESHOLD or WEIGHT is acknowledged in the same way when no core update is
 in progress. The register takes the new value at the edge that raises ``config_ack``,
-and the write starts a core update. While an update is in progress, which takes about 4
-to 8 ``reg_clk`` cycles with the core running, a further THRESHOLD or WEIGHT write is
-not acknowledged until the update has completed. Reads and the other writes are not
-delayed by an update.
+and the write starts a core update. While an update is in progress, a further THRESHOLD or
+WEIGHT write is not acknowledged until the update has completed. An update takes about five
+``reg_clk`` cycles and five ``core_clk`` cycles, which is 6 to 8 ``reg_clk`` cycles at the
+func clocks and about 30 when ``core_clk`` runs at a quarter of ``reg_clk``. It also
+completes while the core is held in reset, so only a stopped ``core_clk`` holds it up. Reads
+and the other writes are never delayed, by an update or by the core.
 
 Updates
 -------
 
 The core works from its own copy of the thresholds and weights. It takes a copy of all
 of them at once, in a cycle in which it accepts no vector, whenever the register side
-asks for one. That happens after every accepted THRESHOLD or WEIGHT write, after a
-register reset, and after a core reset. Each block takes its class and its five ring
-weights from the core's copy at its acceptance, and it keeps them to the end.
+asks for one, which happens after every accepted THRESHOLD or WEIGHT write. No copy
+follows a reset, because a register reset returns both the registers and the core's copy
+to the defaults, and a core reset leaves both as they are. Each block takes its class and
+its five ring weights from the core's copy at its acceptance, and it keeps them to the
+end.
 
 
 Timing
@@ -419,12 +429,17 @@ before, all of the following hold:
   reached the output are fewer than two,
 * no fill is in the engine's fill path, counting one taken at the edge before (a fill
   with ``fill_row`` 20 to 31 need not count),
-* the core has taken a configuration copy since its reset, and no new copy is wanted,
+* no configuration copy is wanted,
 * the core is out of reset.
+
+The port is the flop ANDed with the core reset and with the register reset as the core side
+takes it (see Resets), so it is also low while the core side of the configuration is in
+reset. A vector offered then is not taken, and the flop's rules go on as if none had been
+offered.
 
 It thus falls after every vector taken, after every fill taken, when two results are
 outstanding, when a copy is wanted, and at a core reset. Without configuration traffic
-its value is predictable cycle by cycle. A copy is wanted at a time set by the
+its value is predictable cycle by cycle, also after a core reset. A copy is wanted at a time set by the
 synchronizers between the clocks, so around a register write a testbench must allow
 ``initial_ready`` to be low for a cycle or two more than the other rules give.
 
@@ -462,8 +477,8 @@ config_ack
 ----------
 
 ``config_ack`` is high for exactly one ``reg_clk`` cycle per access, as given under
-Register port protocol, and it is low during a register reset and after it until the
-first core copy has completed (see Resets).
+Register port protocol, and it is low during a register reset (see Resets). It never
+waits on the core's reset.
 
 
 What a block sees
@@ -531,12 +546,25 @@ Requests that meet
 Resets
 ======
 
-Each reset pin passes through a reset synchronizer in its own domain. The ready, valid
-and acknowledge ports of a domain drop as soon as its synchronized reset asserts, which
-follows the pin without waiting for a clock edge, so no transfer takes place at any edge
-while the domain is in reset. A domain's reset ends at the edge R at which its
-synchronized reset is released. In simulation R is the second rising edge of the
-domain's clock after the pin rises.
+There are three reset synchronizers, each with asynchronous assertion and release on the
+second clock edge after its pin rises. ``core_rst_n`` has one on ``core_clk`` for the core.
+``reg_rst_n`` has one on ``reg_clk`` for the register side and one on ``core_clk`` for the
+core side of the configuration, which is the handshake's core half and the core's copy of
+the thresholds and weights. The ports of the core and of the register side drop as soon as
+their synchronizer asserts, without waiting for a clock edge, so no transfer takes place at
+any edge while the logic behind them is in reset. A reset ends at the edge R at which its
+synchronizer is released, which in simulation is the second rising edge of its clock after
+the pin rises. We write R for the core reset and Rr for the register reset on ``reg_clk``.
+
+The core side of the configuration takes the register reset through one more flop, so that
+the vector port, the sequencer and the core's copy all see it at the same edge. It enters
+reset at the first ``core_clk`` edge after ``reg_rst_n`` falls, takes its reset values at the
+second, and leaves reset at Rc, the third ``core_clk`` edge after the pin rises.
+``initial_ready`` is low from the first of these edges up to and including Rc.
+
+A clock may be stopped while its reset is asserted. The logic behind it then takes its
+reset at the clock's first edges after it starts again, because the synchronizer holds the
+reset until two edges after the pin has risen.
 
 Core reset alone
 ----------------
@@ -545,37 +573,68 @@ Core reset alone
   no refined vector is sent for them.
 * The band contents are undefined afterwards. The fetch unit must reload the band before
   the next vector.
-* The thresholds and weights on the register side keep their values. The core's own
-  copy returns to the defaults and is replaced by a fresh copy after the reset.
-* ``fill_ready`` is low at R and R + 1 and rises at R + 2. A fill offered in the first
-  cycle after R is taken at R + 2 and written normally.
-* ``initial_ready`` stays low until the core has taken its copy, which follows within
-  about five ``reg_clk`` cycles after R. A vector offered in the first cycle after R waits
-  for it and then runs normally with the copied values.
+* The thresholds and weights, on the register side and in the core's copy, keep their
+  values, and the configuration handshake runs on. An update that is in progress
+  completes during the reset.
+* ``fill_ready`` is low at R and R + 1 and rises at R + 2. ``initial_ready`` does the same
+  unless a copy is wanted at that time. A fill or a vector offered in the first cycle after
+  R is taken at R + 2, and a block taken then uses the core's copy as it stands.
 * ``refined_valid`` is low until a new block finishes.
-* The register port keeps working. Reads are not delayed. A THRESHOLD or WEIGHT write
-  may wait until the core has left reset and taken its copy, because the register side
-  sends a request when it sees the core unconfigured.
+* The register port keeps working and never waits on the core reset. Reads, and
+  THRESHOLD and WEIGHT writes, are acknowledged as without the reset.
 
 Register reset alone
 --------------------
 
-* THRESHOLD and the WEIGHT registers return to their reset values, update_pending is
-  set, and the register side sends the defaults to the core. The request falls at the
-  first ``reg_clk`` edge of the reset and the held values change one edge later, which
-  requires ``core_clk`` to run at least four times faster than ``reg_clk``.
-* Blocks in flight finish with the weights they carry. Blocks taken before the core has
-  copied the defaults use the core's earlier copy, and blocks taken after it use the
-  defaults. ``initial_ready`` is low for a cycle or two around the copy, and the core
-  ports otherwise run on.
-* ``config_ack`` stays low until that copy has completed, about 5 to 8 ``reg_clk``
-  cycles after R with the core running. A request pending at the reset, or offered in
-  the first cycle after R, is acknowledged after that copy and acts on the defaults.
-* While the core is held in reset the copy cannot complete, so ``config_ack`` stays low,
-  reads included, until the core has left reset.
+* THRESHOLD and the WEIGHT registers return to their reset values by the second
+  ``reg_clk`` edge after the pin falls, and the core's copy by the second ``core_clk``
+  edge. update_pending reads 0 and no copy follows.
+* A vector offered in the first ``core_clk`` cycle after Rc is taken at Rc + 1 if the
+  other rules allow, and its block runs with the defaults. A block taken at the first edge
+  after the pin falls runs with the values from before the reset.
+* Blocks in flight finish with the weights they carry. Fills, results and
+  ``refined_valid`` run on.
+* ``config_ack`` is low up to and including Rr. A read, or a write to ID, STATUS or an
+  unmapped address, offered in the first cycle after Rr is acknowledged at Rr + 1. STATUS
+  reads 0x0000_0002 and every WEIGHT register reads its default at Rr + 1.
+* A THRESHOLD or WEIGHT write waits until the register side has seen the core side's
+  acknowledge fall. The core side leaves reset with its acknowledge high and drops it at
+  Rc + 3. Such a write offered in the first cycle after Rr is acknowledged at Rr + 4, or
+  at the third ``reg_clk`` edge after the first one that follows Rc + 3, whichever is
+  later. At the func clocks that is Rr + 4.
+* An update in progress at the reset is abandoned, and a request from before the reset is
+  never taken for a new one, at any ratio of the two clocks.
 
-Both resets, as at power-up, end with the first copy of the defaults, after which
-``config_ack`` and ``initial_ready`` behave as described above.
+Both resets, as at power-up, leave the block with the defaults on both sides and no
+update pending. While ``core_clk`` is stopped, reads and writes to other addresses are
+acknowledged as usual. A THRESHOLD or WEIGHT write is acknowledged and starts an update if
+none is in progress and no register reset has come since ``core_clk`` stopped, and
+otherwise waits until ``core_clk`` runs again.
+
+In shift and capture ``test_mode`` bypasses the synchronizers and opens the port gates. Each
+reset pin then acts at the clock edges as a synchronous reset, and every output follows its
+flop, so ``initial_ready`` can be high while ``reg_rst_n`` holds the core side in reset.
+
+Changes from release 1.0
+------------------------
+
+* In shift and capture the outputs no longer pass through a reset gate, so no path runs
+  from a reset pin to an output port in any mode.
+* The core side of the configuration is reset by the register reset, through its own
+  synchronizer on ``core_clk``, and no longer by the core reset. In release 1.0 a core
+  reset returned the core's copy to the defaults and the register side then sent a copy,
+  so ``initial_ready`` waited for it. A register reset also sent the defaults by a copy,
+  and ``config_ack`` stayed low until that copy had completed, which hung the register
+  port while the core was held in reset.
+* STATUS core_configured always reads 1, and update_pending is 0 after a register reset.
+  In release 1.0 both changed around each reset's copy.
+* ``initial_ready`` is low through a register reset until Rc, and the sequencer takes no
+  vector then.
+* After a register reset a THRESHOLD or WEIGHT write waits until the core side's
+  acknowledge has fallen (Rr + 4 at the func clocks). Other accesses no longer wait.
+* Release 1.0 needed ``core_clk`` to run at least four times as fast as ``reg_clk`` at a
+  register reset. Release 1.1 has no such rule, and either clock may be stopped during a
+  reset.
 
 
 Fetch unit obligations
@@ -648,5 +707,6 @@ Port timing
 
 A handshake signal that runs against its interface's direction takes the interface's
 opposite figure. In shift and capture the functional core ports and the reset pins take 50%
-of the 10 ns period, and in capture ``scan_en`` takes 50% against each clock. Every input is driven by a
+of the 10 ns period, ``reg_rst_n`` against both clocks, and in capture ``scan_en`` takes 50%
+against each clock. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.

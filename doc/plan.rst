@@ -514,15 +514,16 @@ The two clocks are asynchronous. The block is signed off in three modes, func, s
 capture. In func both clocks run at speed, and in the two test modes both run at the
 tester's 100 MHz. What each mode times is given under Test.
 
-Only four things cross between the domains: the request R into the core and the
-acknowledge A and ``core_configured`` out of it, each through a two-flop synchronizer,
-and the held registers (264 bits), which the handshake keeps stable while the core may
-copy them, with the one exception given under Configuration handshake.
+Three things cross between the domains: the request R into the core and the
+acknowledge A out of it, each through a two-flop synchronizer, and the held registers
+(264 bits), which the handshake keeps stable while the core may copy them. Release 1.0
+also sent a ``core_configured`` flag back, which release 1.1 has dropped. ``reg_rst_n``
+enters the core domain through a reset synchronizer of its own.
 Each crossing gets a datapath-only maximum delay of one period of the receiving clock and
 no hold check, in every mode, instead of a blanket clock-group exception. Paths into
 ``core_clk`` get one ``core_clk`` period, which keeps the first synchronizer flop's input
 clean and makes sure the held registers settle before R has passed its two synchronizer
-flops. Paths into ``reg_clk`` (A and ``core_configured``) end at flops that sample on
+flops. Paths into ``reg_clk`` (A) end at flops that sample on
 ``reg_clk``, so they get one ``reg_clk`` period (run 013). In capture the same bound also
 takes the paths of ``scan_en`` that are timed against ``core_clk`` and end at the register
 side's SE pins, and those pins get a ``reg_clk`` check of their own as well. The test
@@ -549,44 +550,66 @@ The port registers, which the window is for, stay within -8.7 to +10.1 ps of the
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each passes through a reset
-synchronizer in its own domain (asynchronous assertion, synchronous release), and every
-other flop resets synchronously from the synchronized reset, because the kit's scan
-flops have no asynchronous reset. Every ready, valid and acknowledge output is its flop
-ANDed with the synchronized reset, so no transfer is taken at an edge while the logic
-behind the port is in reset, the first edge included. Every clock gate enable includes
-the reset, so a gated branch, for example the output queue under backpressure, sees its
-reset.
+``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each reset synchronizer asserts
+asynchronously and releases on the second clock edge, and every other flop resets
+synchronously from a synchronizer's output, because the kit's scan flops have no
+asynchronous reset. ``core_rst_n`` has one synchronizer on ``core_clk``. ``reg_rst_n`` has
+one on ``reg_clk`` for the register side and, from release 1.1, a second one on
+``core_clk`` for the core side of the configuration (the request synchronizer, the
+acknowledge and the shadow copy). In func every ready, valid and acknowledge output and
+the read data are their flop ANDed with the second stage of the synchronizer behind them,
+so no transfer is taken at an edge while the logic behind the port is in reset, the first
+edge included. Every clock gate enable includes the reset, so a gated branch, for example
+the output queue under backpressure, sees its reset.
+
+The core side of the configuration takes its reset through a flop after the synchronizer,
+one ``core_clk`` edge later. The core reset's assertion reaches the core's flops at
+whichever edge each of them sees it first, which is harmless because everything there is
+emptied. The register reset instead meets a core that runs on, so its assertion must reach
+the shadow copy, the sequencer's acceptance and the ``initial_ready`` gate at one edge, or
+a block taken at that edge could start with a copy that is partly reset. The flop gives
+all of them one clean edge, and ``initial_valid`` is gated with the same signal on its way
+into the sequencer, so the sequencer never takes a vector that the port did not offer.
 
 A core reset alone empties the pipeline, the fill register, the write queues and the
 output queue, and it drops ``fill_ready``, ``initial_ready`` and ``refined_valid``.
 Blocks in flight are lost. The band contents are undefined afterwards and the fetch unit
-reloads them. The configuration registers keep their values, the core's copy returns to
-the defaults, and ``initial_ready`` stays low until the core has taken a fresh copy.
+reloads them. The configuration, on both sides of the handshake, is left alone, so the
+register port never waits on a core reset while ``core_clk`` runs.
 
-A register reset alone restores the default configuration on the register side. Blocks
-in flight finish with the weights they carry, and blocks accepted after the next core
-copy use the defaults. ``config_ack`` stays low until that copy has completed.
+A register reset alone restores the defaults on the register side and in the shadow
+copy together, so no copy follows it. Blocks in flight finish with the weights they
+carry, and ``initial_ready`` is low from the first ``core_clk`` edge after the pin's fall
+until the core side leaves reset, so every block taken after the reset uses the defaults
+or later values.
 
-In shift and capture ``test_mode`` is 1, and each reset synchronizer passes its pin
-straight through to its domain. Each reset pin is then a data input of its domain, timed
-against its test clock at half the period with its hold check kept. At FF the reset
-reaches the flops before the clock does, so without the hold check a reset change at a
-clock edge could be taken one cycle early. The synchronizer stages still see the pin on
-their clears, but in these modes they drive only the unselected input of the bypass, so
-their recovery and removal are not timed. Through the bypass each reset pin also gates
-its domain's readies, valids, acknowledge and read data on their way to the ports, and
-two half-period budgets in a row leave such a path no time. The tester therefore changes
-a reset pin only in a test cycle in which it strobes no functional output, and these
-paths get two test cycles.
+In shift and capture ``test_mode`` is 1 and each synchronizer passes its pin straight
+through, so each reset pin becomes a synchronous reset input of the flops behind it,
+timed against their test clock at half the period with its hold check kept. At FF the
+reset reaches the flops before the clock does, so without the hold check a reset change
+at a clock edge could be taken one cycle early. ``reg_rst_n`` is timed against both
+clocks, since it also resets the core side of the configuration through the flop after
+its bypass. ``test_mode`` also
+opens the output gates (each is ``stage_n | test_mode``), so in these modes every output
+is its flop alone and no path runs from a reset pin to an output port, through logic or
+through a clear. The synchronizer stages still see their pins on their clears, and their
+recovery and removal are timed in every mode. In the test modes a port closes at the
+first clock edge after its reset pin falls, which does no harm because no transfer takes
+place at the tester.
+
+Release 1.0 gated the outputs with the bypass's output instead, which in the test modes
+is the pin itself. The paths from the reset pins to the ports then had no time within
+the two half-period budgets, and were given two test cycles on a tester rule that no
+proof or testbench covered. Release 1.1 removes them, and with them the last multicycle
+path of the block.
 
 Configuration handshake
 -----------------------
 
 Configuration reaches the core by a four-phase handshake. The register side keeps the
 held registers (THRESHOLD and the 15 WEIGHT registers), a dirty bit and the request R.
-The core side keeps the acknowledge A, a ``core_configured`` flag and its own shadow
-copy, which is what the blocks use.
+The core side keeps the acknowledge A and its own shadow copy, which is what the blocks
+use.
 
 .. list-table:: Register side
    :header-rows: 1
@@ -598,40 +621,61 @@ copy, which is what the blocks use.
      - R = 0. Waits until the synchronized acknowledge is 0, then goes to IDLE.
    * - IDLE
      - R = 0. Accepts writes to THRESHOLD and WEIGHT, each of which sets dirty. Goes to
-       REQUEST when dirty is set or when the synchronized ``core_configured`` is 0.
+       REQUEST when dirty is set.
    * - REQUEST
      - R = 1 and the held registers are frozen. Waits until the synchronized
        acknowledge is 1, then clears dirty and goes to RELEASE.
 
+Reads, and writes to other addresses, are accepted in every state. THRESHOLD and WEIGHT
+writes wait in REQUEST and RELEASE. STATUS returns dirty as update_pending, and
+core_configured as a constant 1.
+
 On the core side, R arrives through a two-flop synchronizer. When it is 1 and A is 0 the
 core wants a copy, so it drops ``initial_ready``. At the next edge where the
 ``initial_ready`` flop is 0 it copies all held registers into its shadow registers and
-sets A and ``core_configured``. A returns to 0 when the synchronized R is 0. A copy thus
-never falls on an edge that accepts a vector, and each block takes its class's five
-ring weights into the compare unit at E1, so a block never sees two configurations.
+sets A. A returns to 0 when the synchronized R is 0. A copy thus never falls on an edge
+that accepts a vector, and each block takes its class's five ring weights into the
+compare unit at E1, so a block never sees two configurations. The core reset holds the
+``initial_ready`` flop at 0, so copies go on while the core is in reset.
 
-After either reset the phases restart from the synchronized state.
+Both sides are reset by the register reset, each through its own synchronizer, and
+neither by the core reset. Both start in the release phase, so that each waits for the
+other's real level before a new request.
 
-* A register reset puts the held registers to their defaults, sets dirty and enters
-  RELEASE, so a stale acknowledge from before the reset is never taken for the new
-  request. The first request then carries the defaults to the core.
-* A core reset clears A, ``core_configured`` and the shadow registers. The register side
-  sees ``core_configured`` fall and sends a request even when nothing was written, and
-  ``initial_ready`` rises only after that copy.
-* After both resets, as at power-up, the first request carries the defaults and opens
-  both ports.
+* The register side loads the defaults into the held registers one edge after it drops
+  R, clears dirty, enters RELEASE and resets its acknowledge synchronizer to 1. It leaves
+  RELEASE only when it has seen the core's real acknowledge low.
+* The core side loads the defaults into the shadow copy, and sets A and both flops of the
+  request synchronizer to 1. Once out of reset it drops A only after it has seen R low, so
+  a request from before the reset, still high while ``reg_clk`` lags or is stopped, is
+  never taken for a new one.
+* The core side stops copying one ``core_clk`` edge after the pin falls and takes the
+  defaults at the next edge, while the register side changes its words one ``reg_clk``
+  edge after dropping R. When ``reg_clk`` is the faster clock, the last copy before the
+  reset can therefore take words in the middle of a change. The shadow's own reset
+  replaces them at the next ``core_clk`` edge, and no block can take them in between,
+  because a copy falls only on an edge at which the ``initial_ready`` flop is 0, and the
+  port is closed from that next edge on. This holds at any ratio of the two clocks.
 
-Note that the register port depends on the core after a register reset. While the core
-is held in reset the first request cannot complete, so ``config_ack`` stays low, reads
-included, until the core leaves reset.
+The crossing checks of sign-off do not look at reset domains, so the reasoning stands
+here. The shadow copy is written in the register-reset domain of the core and read by the
+compare unit, which is in the core-reset domain. A register reset changes the copy only
+while ``initial_ready`` is low, so no block takes it then, and a block in flight holds its
+own weights. A core reset leaves the copy alone. ``reg_rst_n`` is synchronized into both
+clocks, and the two synchronized resets meet only in the handshake, whose release phases
+make each side wait for the other, as above.
 
-A register reset drops the request at its first ``reg_clk`` edge but loads the defaults
-into the held registers one edge later. A copy that was about to happen when the reset
-came sees the request fall within three ``core_clk`` cycles, before the words change, so
-it never samples them in the middle of a change. This relies on ``core_clk`` running at
-least four times faster than ``reg_clk`` (eleven times in the func mode). Simulation
-takes all old or all new values in any case, so no test shows the difference.
+In release 1.0 the core side was reset by the core reset. A core reset then cleared the
+shadow copy and a ``core_configured`` flag, and the register side sent a copy to
+configure it again, while a register reset sent the defaults by a copy. After a register
+reset ``config_ack`` waited for that copy, so with the core held in reset the register
+port hung, and the register side's one-edge delay of the held words was safe only while
+``core_clk`` ran at least four times as fast as ``reg_clk``. The ``core_configured`` flag,
+its synchronizer and the register side's copy-done flag are gone in release 1.1.
 
+Release 1.1 has one limitation of its own. After a register reset, THRESHOLD and WEIGHT
+writes wait until the core side has dropped its acknowledge, so they wait while
+``core_clk`` is stopped. Reads never wait.
 
 Test
 ====
@@ -681,7 +725,8 @@ slow net. The three sign-off modes share the work as follows.
      - Both 10 ns
      - Every chain from ``scan_in`` through the SI pins to ``scan_out``, with the clock
        gates held open by their SE pins. The functional ports and the reset pins at
-       half the period, the reset pins with their hold check.
+       half the period, the reset pins with their hold check, and the recovery and
+       removal of the synchronizer stages.
      - The functional D paths, which SE deselects. Changes of ``scan_en``, which is
        constant.
    * - capture
@@ -689,10 +734,9 @@ slow net. The three sign-off modes share the work as follows.
      - Both 10 ns
      - The fall of ``scan_en`` before a capture and its rise after it, against both
        clocks at half the period and with hold. Every path of a capture at the tester
-       rate. The reset pins as in shift, and the reset gating of the port handshakes
-       over two test cycles.
-     - The at-speed pulses, whose paths func times. The recovery and removal of the
-       synchronizer stages, whose outputs the bypass does not select.
+       rate. The reset pins as in shift, and the recovery and removal of the
+       synchronizer stages from them.
+     - The at-speed pulses, whose paths func times.
 
 ``test_mode`` is 0, 1 and 1 and ``scan_en`` is 0, 1 and free in the three modes, so
 neither pin keeps one value in every mode. The scan ports keep a budget of half their
@@ -717,11 +761,11 @@ A pattern runs in four steps.
    ``reg_clk`` runs at its functional 10 ns, which capture times directly.
 #. Raise ``scan_en`` at the tester rate and shift the result out.
 
-Two rules hold for the whole pattern. A capture pulses one domain only, since the paths
+One rule holds for the whole pattern. A capture pulses one domain only, since the paths
 between the domains are bounded as crossings with no hold check in every mode, which
-says nothing about two clocks pulsed together. And a reset pin changes only in a test
-cycle in which the tester strobes no functional output, because the reset gating of the
-port handshakes gets two test cycles (see Resets).
+says nothing about two clocks pulsed together. Release 1.0 also needed a reset pin to
+change only in a test cycle in which the tester strobes no functional output. Release
+1.1 has no path from a reset pin to an output port, so that rule is gone.
 
 No mode times ``scan_en`` at speed, the reset bypass at speed, a capture that pulses
 both clocks, or a change of ``test_mode``. The protocol keeps the first three out of
@@ -1224,3 +1268,42 @@ Other risks
   come within 5% of the period before RTL freeze.
 * LVT is the main threshold, RVT is used for hold and leakage recovery, and SLVT is held
   to at most 35% of instances.
+
+
+Release 1.1 ECO
+===============
+
+Release 1.1 changes the reset gates of the ports and the reset of the configuration's
+core side (see Resets and Configuration handshake) as a functional ECO on the routed
+database of release 1.0. The 1.0 RTL, testbench, model, constraints and flow scripts stay
+as they are, so ``make`` still rebuilds the 1.0 database byte for byte, and its sign-off
+configuration still applies to it.
+
+The change is a patch in ``eco/``, which ``make`` applies to a copy of the sources under
+``build/eco/src``. It touches these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``bme_reset_sync.sv``
+     - The second stage is an output of its own, for the port gates.
+   * - ``propus_bme.sv``
+     - Port gates on ``stage_n | test_mode``. A third synchronizer on ``core_clk`` from
+       ``reg_rst_n`` resets the request synchronizer and the core side of the
+       configuration. The ``core_configured`` synchronizer is gone.
+   * - ``bme_config.sv``
+     - Reset to dirty 0, no copy-done flag, a request only when dirty, STATUS bit 1
+       constant.
+   * - ``bme_config_core.sv``
+     - No ``core_configured`` flag.
+   * - ``bme_sequencer.sv``
+     - ``initial_ready`` no longer waits for ``core_configured``.
+   * - testbench, model
+     - The 1.1 behaviour of Propus-BME interface, Resets, and the runs that the design
+       review asks for.
+   * - constraints
+     - No multicycle path and no test-mode false path on the synchronizers. ``reg_rst_n``
+       is timed against both clocks in the test modes.
