@@ -62,6 +62,8 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/eco.mk
+include tools/eco.mk
 -include flow/route.mk
 -include flow/measure.mk
 -include tools/bench.mk

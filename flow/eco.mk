@@ -1,0 +1,63 @@
+# Release 1.1: the patched sources and the functional ECO on the routed database of release 1.0
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE := $(sort $(wildcard rtl/*.sv tb/* model/*.sv constraints/*.sdc))
+ECO_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+ECO_SDC := $(ECO_SRC)/constraints/propus_bme.implementation.sdc
+ECO_DONE := $(ECO_DIR)/src.done
+
+.PHONY: eco-src
+
+eco-src: $(ECO_DONE)
+
+$(ECO_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_BASE)
+
+# The patch applies to a fresh copy of the 1.0 sources. Synthesis and the testbench run in the
+# copy as they do in the project's root, so it also links the flow's technology set-up.
+$(ECO_DONE): $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)/flow
+	cp -R rtl tb model constraints $(ECO_SRC)/
+	ln -s $(CURDIR)/flow/tech $(ECO_SRC)/flow/tech
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL) $(ECO_SDC): $(ECO_DONE)
+
+# The ECO stages: the netlist edit with the new cells placed, then repair, routing and fill of the
+# touched nets. Every cell of release 1.0 keeps its place.
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_START := $(LAYOUT_DIR)/final.odb
+ECO_ENV = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) ECO_START=$(ECO_START)
+ECO_SETUP = $(wildcard flow/lib/*.tcl) flow/propus_bme/setup.tcl flow/propus_bme/route.tcl tools/layout_hooks.tcl \
+  $(wildcard $(TECH_DIR)/*) flow/tech/fitted/layer_rc.tcl $(wildcard $(ECO_SRC)/constraints/*.sdc) \
+  flow/eco/settings.tcl flow/eco/lib.tcl
+ECO_EDIT_INPUTS = $(ECO_SETUP) $(ECO_START) $(ECO_SYNTH_NETLIST) flow/eco/edit.tcl flow/eco/cones.py
+ECO_ROUTE_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/edit.odb flow/eco/route.tcl
+
+.PHONY: eco-edit eco-route
+
+eco-edit: $(ECO_LAYOUT_DIR)/edit.odb
+eco-route: $(ECO_LAYOUT_DIR)/eco.odb
+
+$(ECO_LAYOUT_DIR)/edit.stamp: $(ECO_START) $(ECO_SYNTH_NETLIST) layout-force
+	@$(STAMP) $@ $(ECO_EDIT_INPUTS) tool=$(LAYOUT_TOOL)
+
+$(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/edit.odb layout-force
+	@$(STAMP) $@ $(ECO_ROUTE_INPUTS) tool=$(LAYOUT_TOOL)
+
+$(ECO_LAYOUT_DIR)/edit.odb: $(ECO_LAYOUT_DIR)/edit.stamp
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/edit.tcl > $(ECO_LAYOUT_DIR)/logs/edit.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/edit.log; exit 1; }
+	@cat $(ECO_LAYOUT_DIR)/reports/edit.summary.txt
+
+$(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/route.stamp
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/route.tcl > $(ECO_LAYOUT_DIR)/logs/route.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/route.log; exit 1; }
+	@cat $(ECO_LAYOUT_DIR)/reports/route.summary.txt
