@@ -62,14 +62,19 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
+# A run of the 1.0 rules on the ECO's folder leaves the ECO's own rules out
+ifeq ($(ECO_FOLDER),)
 include flow/eco.mk
 include tools/eco.mk
+endif
 -include flow/route.mk
 -include flow/measure.mk
 -include tools/bench.mk
 -include tools/tests.mk
 
-all: views
+# The hand-off views come from the ECO database of release 1.1, and the 1.0 layout it starts
+# from stays buildable for its own sign-off.
+all: $(LAYOUT_DIR)/final.gds eco-views
 
 # Constraints and taps before routing, on the latest placed or synthesized design
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -82,14 +87,17 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/scripts/netlist.tcl
 	LAYOUT_STAGE=$* $(LAYOUT_RUN) flow/scripts/netlist.tcl > $(LAYOUT_DIR)/logs/netlist.$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/netlist.$*.log; exit 1; }
 
-# Landing checks: the function checks, the flow through placement, equivalence of the placed
-# netlist, the early sign-off run on the placed layout and the floorplan targets.
+# Landing checks: the function checks of 1.0 and of the ECO's patched design, the flow through
+# placement, equivalence of the placed netlist and of the patched netlist, the early sign-off run
+# on the placed layout and the floorplan targets.
 CI_OUT := $(BUILD)/signoff
 ci:
 	sh tests/ci.sh \
 	  "tools=sh tools/present.sh" \
 	  "tech=$(MAKE) --no-print-directory tech-check" \
 	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function" \
+	  "eco-function=$(MAKE) --no-print-directory eco-src && signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/eco-function" \
+	  "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence" \
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_DIR)/place.v" \
@@ -100,15 +108,17 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# Sign-off: the whole run of the sign-off command on the built layout, then the project's own
-# scripts on the final netlist and databases.
-signoff: views
+# Sign-off: whole runs of the sign-off command on release 1.0 and on the ECO of release 1.1, then
+# the project's own scripts on the ECO's final netlist and database, which the hand-off views
+# come from.
+signoff: all
 	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
-	  "signoff=signoff run $(CONFIG)" \
-	  "scan=$(MAKE) --no-print-directory scan-sim" \
-	  "reset=$(MAKE) --no-print-directory reset-sim reset-sim-netlist" \
-	  "measurements=$(MAKE) --no-print-directory measure" \
-	  "views=$(MAKE) --no-print-directory check-views"
+	  "signoff-1.0=signoff run $(CONFIG)" \
+	  "signoff-1.1=signoff run $(ECO_CONFIG)" \
+	  "scan=$(ECO_MAKE) scan-sim" \
+	  "reset=$(ECO_MAKE) reset-sim reset-sim-netlist" \
+	  "measurements=$(ECO_MAKE) measure" \
+	  "views=$(ECO_MAKE) check-views"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)
