@@ -40,7 +40,8 @@ ECO_SETUP = $(wildcard flow/lib/*.tcl) flow/propus_bme/setup.tcl flow/propus_bme
   $(wildcard $(TECH_DIR)/*) flow/tech/fitted/layer_rc.tcl $(wildcard $(ECO_SRC)/constraints/*.sdc) \
   flow/eco/settings.tcl flow/eco/lib.tcl
 ECO_EDIT_INPUTS = $(ECO_SETUP) $(ECO_START) $(ECO_SYNTH_NETLIST) flow/eco/edit.tcl flow/eco/cones.py
-ECO_ROUTE_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/edit.odb flow/eco/route.tcl
+ECO_CLEARS_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/edit.odb flow/eco/clears.tcl
+ECO_ROUTE_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/clears.odb flow/eco/route.tcl
 
 .PHONY: eco-edit eco-route
 
@@ -50,7 +51,10 @@ eco-route: $(ECO_LAYOUT_DIR)/eco.odb
 $(ECO_LAYOUT_DIR)/edit.stamp: $(ECO_START) $(ECO_SYNTH_NETLIST) layout-force
 	@$(STAMP) $@ $(ECO_EDIT_INPUTS) tool=$(LAYOUT_TOOL)
 
-$(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/edit.odb layout-force
+$(ECO_LAYOUT_DIR)/clears.stamp: $(ECO_LAYOUT_DIR)/edit.odb layout-force
+	@$(STAMP) $@ $(ECO_CLEARS_INPUTS) tool=$(LAYOUT_TOOL)
+
+$(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/clears.odb layout-force
 	@$(STAMP) $@ $(ECO_ROUTE_INPUTS) tool=$(LAYOUT_TOOL)
 
 $(ECO_LAYOUT_DIR)/edit.odb: $(ECO_LAYOUT_DIR)/edit.stamp
@@ -58,6 +62,13 @@ $(ECO_LAYOUT_DIR)/edit.odb: $(ECO_LAYOUT_DIR)/edit.stamp
 	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/edit.tcl > $(ECO_LAYOUT_DIR)/logs/edit.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/edit.log; exit 1; }
 	@cat $(ECO_LAYOUT_DIR)/reports/edit.summary.txt
+
+# Delay cells ahead of the synchronizer clears where their removal in the test modes is short
+$(ECO_LAYOUT_DIR)/clears.odb: $(ECO_LAYOUT_DIR)/clears.stamp
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/clears.tcl > $(ECO_LAYOUT_DIR)/logs/clears.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/clears.log; exit 1; }
+	@cat $(ECO_LAYOUT_DIR)/reports/clears.summary.txt
 
 $(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/route.stamp
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs

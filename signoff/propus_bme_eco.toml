@@ -7,13 +7,26 @@ synth = "build/eco/synth/propus_bme.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# The ECO starts from the final layout of release 1.0. Fill is placed again around the new
-# cells, and the synchronizer's new flops hang on existing clock leaves.
+# The ECO starts from the final layout of release 1.0. The cells it removes are the four
+# registers that 1.1 drops and the gates and buffers that only they, or the old port gates and
+# cones, fed, as build/eco/layout/reports/edit.cells.txt lists them. The register reset's new
+# synchronizer and its hold flop are new sinks of the core_clk tree.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_config_reset_sync.*", "config_reset_hold_n*"]
-reason = "fill is placed again around the new cells; the register reset's synchronizer on core_clk and its hold flop are new sinks of the core_clk tree"
+except = [
+  "_052545_", "_052546_", "_052547_", "_052548_", "_052549_", "_052550_", "_052551_", "_052552_",
+  "_052553_", "_052554_", "_052555_", "_052556_", "_052557_", "_052558_", "_052559_", "_052560_",
+  "_052561_", "_052562_", "_052563_", "_052564_", "_052565_", "_052566_", "_052567_", "_052568_",
+  "_052569_", "_052570_", "_052571_", "_052572_", "_052573_", "_052574_", "_052575_", "_052576_",
+  "_052646_", "_052648_", "_052650_", "_052651_", "_053532_", "_056202_", "_060706_", "_086742_",
+  "_086743_", "_086749_", "_086779_", "_086780_", "_086785_", "_086808_", "_086810_", "_086895_",
+  "_086896_", "hold10908", "rebuffer3197", "rebuffer3198", "rebuffer4266", "rebuffer5818",
+  "u_config.copy_done$_DFFE_PP_", "u_config_core.core_configured$_DFFE_PP_",
+  "u_configured_sync.first_stage$_DFF_P_", "u_configured_sync.second_stage$_DFF_P_",
+  "u_config_reset_sync.*", "config_reset_hold_n*",
+]
+reason = "the ECO removes the registers that release 1.1 drops and the logic that only they or the replaced cones fed, and adds the register reset's synchronizer and hold flop on core_clk"
 
 # SRAMs
 [[macro]]

@@ -8,7 +8,7 @@ source flow/eco/lib.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_stage edit {ss ff}
+load_stage clears {ss ff}
 set_routing_layers -signal $signal_layers -clock $clock_layer_bottom-$clock_layer_top
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -20,19 +20,23 @@ file delete $eco_summary
 # What the edit added and touched. Everything else is don't-touch here, so repair can only
 # buffer and size the ECO's own nets and cells.
 set added [dict create]
-set file [open $layout_dir/reports/edit.cells.txt]
-while {[gets $file line] >= 0} {
-  if {[lindex $line 0] eq "added"} {
-    dict set added [lindex $line 1] 1
+foreach stage {edit clears} {
+  set file [open $layout_dir/reports/$stage.cells.txt]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "added"} {
+      dict set added [lindex $line 1] 1
+    }
   }
+  close $file
 }
-close $file
 set touched [dict create]
-set file [open $layout_dir/edit.nets]
-while {[gets $file name] >= 0} {
-  dict set touched $name 1
+foreach stage {edit clears} {
+  set file [open $layout_dir/$stage.nets]
+  while {[gets $file name] >= 0} {
+    dict set touched $name 1
+  }
+  close $file
 }
-close $file
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
