@@ -62,6 +62,9 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
+# The hand-off views are release 1.1's, in build/views. Release 1.0's own go beside them.
+VIEWS_DIR ?= $(BUILD)/views-1.0
+
 # A run of the 1.0 rules on the ECO's folder leaves the ECO's own rules out
 ifeq ($(ECO_FOLDER),)
 include flow/eco.mk
@@ -115,10 +118,10 @@ signoff: all
 	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
 	  "signoff-1.0=signoff run $(CONFIG)" \
 	  "signoff-1.1=signoff run $(ECO_CONFIG)" \
-	  "scan=$(ECO_MAKE) scan-sim" \
-	  "reset=$(ECO_MAKE) reset-sim reset-sim-netlist" \
-	  "measurements=$(ECO_MAKE) measure" \
-	  "views=$(ECO_MAKE) check-views"
+	  "scan=$(MAKE) --no-print-directory eco-scan-sim" \
+	  "reset=$(MAKE) --no-print-directory eco-reset-sim" \
+	  "measurements=$(MAKE) --no-print-directory eco-measure" \
+	  "views=$(MAKE) --no-print-directory eco-check-views"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -592,8 +592,11 @@ clocks, since it also resets the core side of the configuration through the flop
 its bypass. ``test_mode`` also
 opens the output gates (each is ``stage_n | test_mode``), so in these modes every output
 is its flop alone and no path runs from a reset pin to an output port, through logic or
-through a clear. The synchronizer stages still see their pins on their clears, and their
-recovery and removal are timed in every mode. In the test modes a port closes at the
+through a clear. The synchronizer stages still see their pins on their clears. Their
+recovery and removal are timed in shift and capture, where release 1.0 left them out, and
+delay cells ahead of the clears give removal its margin there. In func the pins are
+asynchronous, so a maximum delay bounds them and the synchronizers take the release's
+metastability. In the test modes a port closes at the
 first clock edge after its reset pin falls, which does no harm because no transfer takes
 place at the tester.
 
@@ -1279,8 +1282,12 @@ database of release 1.0. The 1.0 RTL, testbench, model, constraints and flow scr
 as they are, so ``make`` still rebuilds the 1.0 database byte for byte, and its sign-off
 configuration still applies to it.
 
-The change is a patch in ``eco/``, which ``make`` applies to a copy of the sources under
-``build/eco/src``. It touches these files:
+Patches
+-------
+
+The changes are patches in ``eco/``, which ``make eco-src`` applies to a fresh copy of the
+sources under ``build/eco/src``. The ECO's own sign-off configuration describes the patched
+design through ``eco/design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -1290,20 +1297,111 @@ The change is a patch in ``eco/``, which ``make`` applies to a copy of the sourc
      - Change
    * - ``bme_reset_sync.sv``
      - The second stage is an output of its own, for the port gates.
+   * - ``bme_sync.sv``
+     - A reset value parameter, 1 for both synchronizers of the handshake.
    * - ``propus_bme.sv``
      - Port gates on ``stage_n | test_mode``. A third synchronizer on ``core_clk`` from
-       ``reg_rst_n`` resets the request synchronizer and the core side of the
-       configuration. The ``core_configured`` synchronizer is gone.
+       ``reg_rst_n`` and a hold flop after it reset the request synchronizer and the core
+       side of the configuration, gate ``initial_ready`` and gate ``initial_valid`` into
+       the sequencer. The ``core_configured`` synchronizer is gone.
    * - ``bme_config.sv``
      - Reset to dirty 0, no copy-done flag, a request only when dirty, STATUS bit 1
        constant.
    * - ``bme_config_core.sv``
-     - No ``core_configured`` flag.
+     - No ``core_configured`` flag, and the acknowledge leaves reset high.
    * - ``bme_sequencer.sv``
      - ``initial_ready`` no longer waits for ``core_configured``.
-   * - testbench, model
-     - The 1.1 behaviour of Propus-BME interface, Resets, and the runs that the design
-       review asks for.
    * - constraints
      - No multicycle path and no test-mode false path on the synchronizers. ``reg_rst_n``
-       is timed against both clocks in the test modes.
+       is timed against both clocks in the test modes, and against one ``core_clk`` period
+       into its new synchronizer in func.
+   * - testbench, model
+     - The 1.1 behaviour of Propus-BME interface, every 1.0 test, and the runs that the
+       design review names for R25 to R32.
+   * - reset test
+     - In the test modes a port may stay high until the first edge of its clock after its
+       reset pin falls, and ``initial_ready`` must be low while the register reset holds
+       the core side in func.
+
+The patched RTL is synthesized with the 1.0 script as the reference of the ECO, and its
+netlist is proven equal to the patched RTL.
+
+ECO stage
+---------
+
+No tool computes a functional patch, so a script edits the database. It starts from the
+final 1.0 database with the fill taken out, and holds every 1.0 cell in place.
+
+#. The registers of the patched netlist are compared with the database by name. The three
+   new ones (the synchronizer's two stages and the hold flop) are added on the clock leaf
+   of the core reset's synchronizer. The four that 1.1 drops are taken out. Each of them
+   holds 1 from reset on in the 1.1 logic, so the 1.0 logic that reads one takes the
+   constant, a gate that becomes constant goes too, and a scan chain closes over the
+   register, past any hold buffers on its link.
+#. The fan-in cones of the gated ports and of the registers whose own next state changed
+   (dirty, the core's acknowledge and the four flops of the handshake's synchronizers) are
+   copied from the patched netlist, down to register outputs and input ports. A copied
+   port cone drives the port's buffer, and the old cone loses its load.
+#. ``initial_valid`` reaches the sequencer through one new gate.
+#. The core reset's logic is followed from its sources, the pin and the synchronizer's
+   stage, through every gate fed only by them and ``test_mode``. The old reset is ``test_mode
+   ? pin : stage``, and the core side's new one is the hold flop's value in every mode, so
+   the pin maps to that value and the stage's QN to the flop's QN. Where a reset net serves
+   only the configuration's core side, its cells stay and are fed from the new side.
+   Elsewhere the cell is copied with the new inputs, and the configuration's pins move to
+   the copy. A pin whose gate also fed other registers would stop the script.
+#. Gates left without a load are swept, and the new cells are placed beside the cells they
+   drive, with every 1.0 cell locked.
+
+The next stage times the capture constraints at SS and FF and puts delay cells ahead of
+the synchronizer clears until their removal has 25 ps of margin (see Test and Timing risks
+below). The last stage repairs slew, capacitance, setup and hold on the ECO's own nets and
+cells, with every other net and cell held don't-touch, routes the touched nets again, puts
+the fill back, checks the router's rules and traces the scan chains for the scan
+simulation. The 1.0 rules then write the final database, GDS and views from the ECO's
+folder, and the measurements compare its routed database with the 1.0 stages before
+routing.
+
+The sign-off configuration of the ECO includes the same locked limits and times the
+three modes with the patched constraints. Its ``[frozen]`` table starts from the final 1.0
+layout and keeps ports, pins, pin order, outline, placement and clock tree, with the
+removed cells and the three new flops listed. Its final netlist is proven equal to the
+patched netlist, and its RTL check runs against the patched RTL. No equivalence with the
+1.0 netlist is claimed, because the register port's function changes in func.
+
+Exceptions and their grounds
+----------------------------
+
+Release 1.1 has no multicycle path and no false path between two points of one clock. The
+exceptions left in its sign-off modes are these, and each rests on the ground given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Exception
+     - Modes
+     - Ground
+   * - Case analysis on ``scan_en`` and ``test_mode``
+     - each mode
+     - Each mode is defined by these pins (see Test). ``test_mode`` changes only while both
+       resets are asserted (Propus-BME integration notes, Test).
+   * - Maximum delay of one period from ``core_rst_n``, and from ``reg_rst_n`` into its
+       ``core_clk`` synchronizer, one ``reg_clk`` period from ``reg_rst_n`` elsewhere, with
+       no hold check
+     - func
+     - The pins are asynchronous and reach only the synchronizers' clears in func, where the
+       bypass selects the stages. The sign-off crossing check finds the reset structure on
+       each pin, and the release is synchronous.
+   * - Maximum delay of one receiving period between ``core_clk`` and ``reg_clk``, with no
+       hold check
+     - every mode
+     - The clocks are asynchronous. Only the two synchronizers and the held words cross,
+       which the sign-off crossing check finds as synchronizers and qualified data.
+
+Release 1.0 keeps its own constraints, so that its database can be rebuilt as the start of
+the ECO. They hold two more exceptions, the false paths from the reset pins to the
+synchronizer stages in shift and capture and the two-cycle paths from the reset pins to the
+gated ports there, which rest on a tester rule that no proof or testbench of the project
+covers. That is the fault release 1.1 removes, and release 1.0 is not to be used for test
+programs.

@@ -40,8 +40,8 @@ ECO_SETUP = $(wildcard flow/lib/*.tcl) flow/propus_bme/setup.tcl flow/propus_bme
   $(wildcard $(TECH_DIR)/*) flow/tech/fitted/layer_rc.tcl $(wildcard $(ECO_SRC)/constraints/*.sdc) \
   flow/eco/settings.tcl flow/eco/lib.tcl
 ECO_EDIT_INPUTS = $(ECO_SETUP) $(ECO_START) $(ECO_SYNTH_NETLIST) flow/eco/edit.tcl flow/eco/cones.py
-ECO_CLEARS_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/edit.odb flow/eco/clears.tcl
-ECO_ROUTE_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/clears.odb flow/eco/route.tcl
+ECO_ROUTE_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/edit.odb flow/eco/route.tcl
+ECO_CLEARS_INPUTS = $(ECO_SETUP) $(ECO_LAYOUT_DIR)/routed.odb flow/eco/clears.tcl
 
 .PHONY: eco-edit eco-route
 
@@ -51,11 +51,11 @@ eco-route: $(ECO_LAYOUT_DIR)/eco.odb
 $(ECO_LAYOUT_DIR)/edit.stamp: $(ECO_START) $(ECO_SYNTH_NETLIST) layout-force
 	@$(STAMP) $@ $(ECO_EDIT_INPUTS) tool=$(LAYOUT_TOOL)
 
-$(ECO_LAYOUT_DIR)/clears.stamp: $(ECO_LAYOUT_DIR)/edit.odb layout-force
-	@$(STAMP) $@ $(ECO_CLEARS_INPUTS) tool=$(LAYOUT_TOOL)
-
-$(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/clears.odb layout-force
+$(ECO_LAYOUT_DIR)/route.stamp: $(ECO_LAYOUT_DIR)/edit.odb layout-force
 	@$(STAMP) $@ $(ECO_ROUTE_INPUTS) tool=$(LAYOUT_TOOL)
+
+$(ECO_LAYOUT_DIR)/clears.stamp: $(ECO_LAYOUT_DIR)/routed.odb layout-force
+	@$(STAMP) $@ $(ECO_CLEARS_INPUTS) tool=$(LAYOUT_TOOL)
 
 $(ECO_LAYOUT_DIR)/edit.odb: $(ECO_LAYOUT_DIR)/edit.stamp
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
@@ -63,32 +63,33 @@ $(ECO_LAYOUT_DIR)/edit.odb: $(ECO_LAYOUT_DIR)/edit.stamp
 	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/edit.log; exit 1; }
 	@cat $(ECO_LAYOUT_DIR)/reports/edit.summary.txt
 
-# Delay cells ahead of the synchronizer clears where their removal in the test modes is short
-$(ECO_LAYOUT_DIR)/clears.odb: $(ECO_LAYOUT_DIR)/clears.stamp
-	@mkdir -p $(ECO_LAYOUT_DIR)/logs
-	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/clears.tcl > $(ECO_LAYOUT_DIR)/logs/clears.log 2>&1 \
-	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/clears.log; exit 1; }
-	@cat $(ECO_LAYOUT_DIR)/reports/clears.summary.txt
-
-$(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/route.stamp
+$(ECO_LAYOUT_DIR)/routed.odb: $(ECO_LAYOUT_DIR)/route.stamp
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/route.tcl > $(ECO_LAYOUT_DIR)/logs/route.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/route.log; exit 1; }
 	@cat $(ECO_LAYOUT_DIR)/reports/route.summary.txt
+
+# Delay cells ahead of the synchronizer clears where their removal in the test modes is short
+$(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/clears.stamp
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	$(ECO_ENV) $(LAYOUT_RUN) flow/eco/clears.tcl > $(ECO_LAYOUT_DIR)/logs/clears.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/logs/clears.log; exit 1; }
+	@cat $(ECO_LAYOUT_DIR)/reports/clears.summary.txt
 
 # The final database, GDS, views, measurements and netlist checks of the ECO come from the rules
 # of release 1.0, run on the ECO's folder with the patched RTL and constraints. The ECO database
 # and the patched netlist are taken as they are there. The ECO's folder links the 1.0 stages
 # before routing, which the measurements of the stage margins compare with.
 ECO_CONFIG := signoff/propus_bme_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) \
+ECO_VIEWS_DIR := $(BUILD)/views
+ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL='$(ECO_RTL)' \
   MEASURE_DIR=$(ECO_DIR)/measure MEASURE_ROUTED_STAGE=eco TESTS_DIR=$(ECO_DIR)/tests \
   RESET_BENCH=$(ECO_SRC)/tests/reset/propus_bme_reset_tb.sv \
   -o $(ECO_LAYOUT_DIR)/eco.odb -o $(ECO_SYNTH_NETLIST)
 ECO_LINKED_STAGES := floorplan place cts
 
-.PHONY: eco-final eco-views eco-links
+.PHONY: eco-final eco-views eco-links eco-check-views eco-measure eco-scan-sim eco-reset-sim
 
 eco-links: $(ECO_LAYOUT_DIR)/eco.odb
 	@$(foreach stage,$(ECO_LINKED_STAGES),ln -sfn $(CURDIR)/$(ECO_BASE_DIR)/$(stage).odb $(ECO_LAYOUT_DIR)/$(stage).odb && ) true
@@ -97,4 +98,16 @@ eco-final: eco-links
 	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/final.gds
 
 eco-views: eco-final
-	$(ECO_MAKE) $(VIEWS)
+	$(ECO_MAKE) $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(VIEWS))
+
+eco-check-views:
+	$(ECO_MAKE) check-views
+
+eco-measure:
+	$(ECO_MAKE) measure
+
+eco-scan-sim:
+	$(ECO_MAKE) scan-sim
+
+eco-reset-sim:
+	$(ECO_MAKE) reset-sim reset-sim-netlist

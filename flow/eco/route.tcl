@@ -8,7 +8,7 @@ source flow/eco/lib.tcl
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
-load_stage clears {ss ff}
+load_stage edit {ss ff}
 set_routing_layers -signal $signal_layers -clock $clock_layer_bottom-$clock_layer_top
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -20,7 +20,7 @@ file delete $eco_summary
 # What the edit added and touched. Everything else is don't-touch here, so repair can only
 # buffer and size the ECO's own nets and cells.
 set added [dict create]
-foreach stage {edit clears} {
+foreach stage {edit} {
   set file [open $layout_dir/reports/$stage.cells.txt]
   while {[gets $file line] >= 0} {
     if {[lindex $line 0] eq "added"} {
@@ -30,7 +30,7 @@ foreach stage {edit clears} {
   close $file
 }
 set touched [dict create]
-foreach stage {edit clears} {
+foreach stage {edit} {
   set file [open $layout_dir/$stage.nets]
   while {[gets $file name] >= 0} {
     dict set touched $name 1
@@ -131,13 +131,13 @@ if {$violations > 0} {
 }
 rename_nets_named_like_instances
 write_chain_report $layout_dir/reports/scan_chains.rpt
-save_stage eco
+save_stage routed
 
 # Extracted timing, one corner at a time as sign-off reads it
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco.spef
-read_spef $layout_dir/eco.spef
+write_spef $layout_dir/routed.spef
+read_spef $layout_dir/routed.spef
 foreach corner {ss ff} {
   eco_note [format "extracted %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \

@@ -59,10 +59,10 @@ set eco_clock_leaves {
 # is the fast flavour
 set eco_gate_cell OA21x2_ASAP7_75t_SL
 
-# Removal of the synchronizer stages in the test modes (ps), with a delay cell ahead of a clear
-# per round. The placement estimate read the core stages' removal 11.5 ps better than sign-off's
-# extraction did (run 037), so the margin is 25 ps.
+# Removal of the synchronizer stages in the test modes (ps), on the routed ECO's extraction. On
+# placement estimates a margin of 25 ps still left 7 ps missing at FF in sign-off (run 038). Each
+# delay cell counts as the route's hold step.
 set eco_clear_pins {u_core_reset_sync.*/RESETN u_reg_reset_sync.*/RESETN u_config_reset_sync.*/RESETN}
 set eco_clear_count 6
-set eco_clear_margin 25.0
+set eco_clear_margin 10.0
 set eco_clear_rounds 8
