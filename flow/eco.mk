@@ -85,7 +85,7 @@ ECO_VIEWS_DIR := $(BUILD)/views
 ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL='$(ECO_RTL)' \
   MEASURE_DIR=$(ECO_DIR)/measure MEASURE_ROUTED_STAGE=eco TESTS_DIR=$(ECO_DIR)/tests \
-  RESET_BENCH=$(ECO_SRC)/tests/reset/propus_bme_reset_tb.sv \
+  RESET_BENCH=$(ECO_SRC)/tests/reset/propus_bme_reset_tb.sv VIEWS_UNMODELLED_CAPTURE= \
   -o $(ECO_LAYOUT_DIR)/eco.odb -o $(ECO_SYNTH_NETLIST)
 ECO_LINKED_STAGES := floorplan place cts
 

@@ -10,10 +10,15 @@ VIEWS_CHECKED ?= func.ss func.tt func.ff capture.ss capture.tt capture.ff
 VIEWS_TOLERANCE ?= 1
 # The reset pins are not compared. In func their bound counts from the pin and ignores clock
 # latency, which a timing model cannot carry, so the model times them as clocked inputs. In
-# capture the model keeps the removal checks of the synchronizer clears, which the constraints
-# leave untimed there. The integration notes give their constraints in place of the model's.
+# capture the model keeps the removal checks of the synchronizer clears, which the 1.0
+# constraints leave untimed there. The integration notes give their constraints in place of the
+# model's. Release 1.1 times those checks, so its run compares the reset pins in capture.
 VIEWS_UNMODELLED ?= core_rst_n reg_rst_n
 export VIEWS_CHECK_DIR VIEWS_UNMODELLED
+# A mode's own list, which may be empty, replaces the common one for that mode
+ifneq ($(origin VIEWS_UNMODELLED_CAPTURE),undefined)
+export VIEWS_UNMODELLED_CAPTURE
+endif
 
 .PHONY: check-views check-views-faults
 

@@ -6,8 +6,8 @@ set sessions [lrange $argv 3 end]
 set mismatches 0
 
 # Ports whose constraints a timing model cannot carry, left out of the port timing and named
-# in every run
-set unmodelled [expr {[info exists ::env(VIEWS_UNMODELLED)] ? $::env(VIEWS_UNMODELLED) : {}}]
+# in every run. A mode may have a list of its own (VIEWS_UNMODELLED_CAPTURE), also an empty one.
+set all_modes_unmodelled [expr {[info exists ::env(VIEWS_UNMODELLED)] ? $::env(VIEWS_UNMODELLED) : {}}]
 
 proc mismatch {text} {
   puts "mismatch: $text"
@@ -167,6 +167,8 @@ foreach session $sessions {
   }
 
   # Port timing of the macro against the layout
+  set mode_key VIEWS_UNMODELLED_[string toupper $mode]
+  set unmodelled [expr {[info exists ::env($mode_key)] ? $::env($mode_key) : $all_modes_unmodelled}]
   set layout_timing [read_timing $check_dir/layout.$session.timing]
   set macro_timing [read_timing $check_dir/macro.$session.timing]
   if {![dict size $layout_timing]} {
