@@ -28,6 +28,34 @@ except = [
 ]
 reason = "the ECO removes the registers that release 1.1 drops and the logic that only they or the replaced cones fed, and adds the register reset's synchronizer and hold flop on core_clk"
 
+# Goals of the ECO, set once run 039 had counted the change
+# No cell of release 1.0 moves or changes size, because the ECO locks and don't-touches them all.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 160 cells were added: 124 by the edit (104 copied cone cells, the three new flops, eleven copied
+# reset cells, the initial_valid gate, an inverter and four ties), the repair buffers of the new
+# nets and 14 delay cells ahead of the synchronizer clears. The bound leaves a quarter for a
+# rerun that places them differently, and catches an ECO that grows into a resynthesis.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# The four registers that 1.1 drops and the 54 gates that only they or the replaced cones fed
+[[goal]]
+figure = "cells_removed"
+max = 58
+
+# 328 nets were routed again, with the same quarter on top
+[[goal]]
+figure = "nets_rerouted"
+max = 410
+
 # SRAMs
 [[macro]]
 name = "fakeram7_64x256"
