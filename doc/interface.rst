@@ -389,9 +389,10 @@ Updates
 
 The core works from its own copy of the thresholds and weights. It takes a copy of all
 of them at once, in a cycle in which it accepts no vector, whenever the register side
-asks for one, which happens after every accepted THRESHOLD or WEIGHT write. No copy
-follows a reset, because a register reset returns both the registers and the core's copy
-to the defaults, and a core reset leaves both as they are. Each block takes its class and
+asks for one, which happens after every accepted THRESHOLD or WEIGHT write, and once after
+a register reset. That one copies the defaults over the defaults, because a register reset
+returns both the registers and the core's copy to them, and it is there only to bring the two
+sides of the handshake into step. A core reset leaves both as they are. Each block takes its class and
 its five ring weights from the core's copy at its acceptance, and it keeps them to the
 end.
 
@@ -588,7 +589,7 @@ Register reset alone
 
 * THRESHOLD and the WEIGHT registers return to their reset values by the second
   ``reg_clk`` edge after the pin falls, and the core's copy by the second ``core_clk``
-  edge. update_pending reads 0 and no copy follows.
+  edge. update_pending reads 0.
 * A vector offered in the first ``core_clk`` cycle after Rc is taken at Rc + 1 if the
   other rules allow, and its block runs with the defaults. A block taken at the first edge
   after the pin falls runs with the values from before the reset.
@@ -597,19 +598,26 @@ Register reset alone
 * ``config_ack`` is low up to and including Rr. A read, or a write to ID, STATUS or an
   unmapped address, offered in the first cycle after Rr is acknowledged at Rr + 1. STATUS
   reads 0x0000_0002 and every WEIGHT register reads its default at Rr + 1.
-* A THRESHOLD or WEIGHT write waits until the register side has seen the core side's
-  acknowledge fall. The core side leaves reset with its acknowledge high and drops it at
-  Rc + 3. Such a write offered in the first cycle after Rr is acknowledged at Rr + 4, or
-  at the third ``reg_clk`` edge after the first one that follows Rc + 3, whichever is
-  later. At the func clocks that is Rr + 4.
-* An update in progress at the reset is abandoned, and a request from before the reset is
-  never taken for a new one, at any ratio of the two clocks.
+* The two sides may leave reset far apart, or with one clock stopped, so after Rr the
+  register side first waits until it sees the core side's acknowledge low and then sends
+  the defaults to the core once, as an update. A THRESHOLD or WEIGHT write waits until that
+  update has completed. Offered in the first cycle after Rr, it is acknowledged at Rr + 11
+  in simulation at the func clocks, and later when ``core_clk`` is slower. Reads and other writes never wait. The update changes
+  nothing in the core, so update_pending reads 0 throughout, and ``initial_ready`` is low
+  for a cycle or two around its copy.
+* An update in progress at the reset is abandoned, and an acknowledge from before the reset
+  is never taken for a new request, at any ratio of the two clocks.
 
 Both resets, as at power-up, leave the block with the defaults on both sides and no
-update pending. While ``core_clk`` is stopped, reads and writes to other addresses are
-acknowledged as usual. A THRESHOLD or WEIGHT write is acknowledged and starts an update if
-none is in progress and no register reset has come since ``core_clk`` stopped, and
-otherwise waits until ``core_clk`` runs again.
+update pending once the register side's update of the defaults has completed. While
+``core_clk`` is stopped, reads and writes to other addresses are acknowledged as usual. A
+THRESHOLD or WEIGHT write is acknowledged and starts an update if none is in progress and
+no register reset has come since ``core_clk`` stopped, and otherwise waits until
+``core_clk`` runs again. If ``reg_clk`` is stopped through a register reset while
+``core_clk`` runs, the core side may leave reset while the register side still asks for a
+copy from before the reset. The core then takes the values from before the reset, and
+blocks use them until ``reg_clk`` runs again and the register side's update of the
+defaults has completed.
 
 In shift and capture ``test_mode`` bypasses the synchronizers and opens the port gates. Each
 reset pin then acts at the clock edges as a synchronous reset, and every output follows its
@@ -627,11 +635,13 @@ Changes from release 1.0
   and ``config_ack`` stayed low until that copy had completed, which hung the register
   port while the core was held in reset.
 * STATUS core_configured always reads 1, and update_pending is 0 after a register reset.
-  In release 1.0 both changed around each reset's copy.
+  In release 1.0 both changed around each reset's copy, and a core reset was followed by a
+  copy too.
 * ``initial_ready`` is low through a register reset until Rc, and the sequencer takes no
   vector then.
-* After a register reset a THRESHOLD or WEIGHT write waits until the core side's
-  acknowledge has fallen (Rr + 4 at the func clocks). Other accesses no longer wait.
+* After a register reset only THRESHOLD and WEIGHT writes wait for the update of the
+  defaults. In release 1.0 every access waited for it, also while the core was held in
+  reset.
 * Release 1.0 needed ``core_clk`` to run at least four times as fast as ``reg_clk`` at a
   register reset. Release 1.1 has no such rule, and either clock may be stopped during a
   reset.

@@ -578,7 +578,7 @@ reloads them. The configuration, on both sides of the handshake, is left alone, 
 register port never waits on a core reset while ``core_clk`` runs.
 
 A register reset alone restores the defaults on the register side and in the shadow
-copy together, so no copy follows it. Blocks in flight finish with the weights they
+copy together. Blocks in flight finish with the weights they
 carry, and ``initial_ready`` is low from the first ``core_clk`` edge after the pin's fall
 until the core side leaves reset, so every block taken after the reset uses the defaults
 or later values.
@@ -630,7 +630,8 @@ use.
        acknowledge is 1, then clears dirty and goes to RELEASE.
 
 Reads, and writes to other addresses, are accepted in every state. THRESHOLD and WEIGHT
-writes wait in REQUEST and RELEASE. STATUS returns dirty as update_pending, and
+writes wait in REQUEST and RELEASE, and after a register reset until the first update has
+completed, which a copy-done flag marks. STATUS returns dirty as update_pending, and
 core_configured as a constant 1.
 
 On the core side, R arrives through a two-flop synchronizer. When it is 1 and A is 0 the
@@ -642,16 +643,24 @@ compare unit at E1, so a block never sees two configurations. The core reset hol
 ``initial_ready`` flop at 0, so copies go on while the core is in reset.
 
 Both sides are reset by the register reset, each through its own synchronizer, and
-neither by the core reset. Both start in the release phase, so that each waits for the
-other's real level before a new request.
+neither by the core reset. The two synchronizers run on different clocks, so the sides can
+leave reset far apart, and one of them may even take its reset while the other is already
+running again, when its clock was slow or stopped. The handshake therefore makes one round
+after every register reset.
 
-* The register side loads the defaults into the held registers one edge after it drops
-  R, clears dirty, enters RELEASE and resets its acknowledge synchronizer to 1. It leaves
-  RELEASE only when it has seen the core's real acknowledge low.
-* The core side loads the defaults into the shadow copy, and sets A and both flops of the
-  request synchronizer to 1. Once out of reset it drops A only after it has seen R low, so
-  a request from before the reset, still high while ``reg_clk`` lags or is stopped, is
-  never taken for a new one.
+* The register side loads the defaults into the held registers one edge after it drops R,
+  clears dirty and copy-done, enters RELEASE and resets its acknowledge synchronizer to 1.
+  It leaves RELEASE only when it has seen the core's real acknowledge low, and as copy-done
+  is 0 it then raises R once, for the defaults. THRESHOLD and WEIGHT writes wait until that
+  round is over.
+* The core side loads the defaults into the shadow copy and clears A and the request
+  synchronizer. It copies when it next sees R, which is the defaults' round or, where it
+  left reset before the register side, still the request from before the reset.
+* Either way the last copy before a THRESHOLD or WEIGHT write is accepted is the defaults'
+  round, after both sides have been reset, so the shadow and the registers agree whenever
+  update_pending reads 0 once a write has been acknowledged. A core side that takes its
+  reset late, after the register side has raised R for the defaults, still copies them
+  after its reset, because its request synchronizer then sees R high.
 * The core side stops copying one ``core_clk`` edge after the pin falls and takes the
   defaults at the next edge, while the register side changes its words one ``reg_clk``
   edge after dropping R. When ``reg_clk`` is the faster clock, the last copy before the
@@ -659,6 +668,13 @@ other's real level before a new request.
   replaces them at the next ``core_clk`` edge, and no block can take them in between,
   because a copy falls only on an edge at which the ``initial_ready`` flop is 0, and the
   port is closed from that next edge on. This holds at any ratio of the two clocks.
+
+A design without the round, in which both sides simply reset to the defaults, was tried
+first in release 1.1's bench. With ``core_clk`` at a quarter of ``reg_clk`` and a short
+register reset, the register side left reset before the core side had taken its own, saw
+the old acknowledge low, and accepted a THRESHOLD write whose copy the core's reset then
+lost. Resetting the acknowledge to 1 instead only moves the fault, since a core side that
+resets after a new request then acknowledges it without a copy.
 
 The crossing checks of sign-off do not look at reset domains, so the reasoning stands
 here. The shadow copy is written in the register-reset domain of the core and read by the
@@ -676,9 +692,11 @@ port hung, and the register side's one-edge delay of the held words was safe onl
 ``core_clk`` ran at least four times as fast as ``reg_clk``. The ``core_configured`` flag,
 its synchronizer and the register side's copy-done flag are gone in release 1.1.
 
-Release 1.1 has one limitation of its own. After a register reset, THRESHOLD and WEIGHT
-writes wait until the core side has dropped its acknowledge, so they wait while
-``core_clk`` is stopped. Reads never wait.
+Release 1.1 has two limitations of its own. After a register reset, THRESHOLD and WEIGHT
+writes wait for the defaults' round, so they wait while ``core_clk`` is stopped. Reads never
+wait. And while ``reg_clk`` is stopped through a register reset with ``core_clk``
+running, the core can copy the values from before the reset and keep them until
+``reg_clk`` runs again and the round has been made.
 
 Test
 ====
@@ -1298,17 +1316,17 @@ design through ``eco/design.json``.
    * - ``bme_reset_sync.sv``
      - The second stage is an output of its own, for the port gates.
    * - ``bme_sync.sv``
-     - A reset value parameter, 1 for both synchronizers of the handshake.
+     - A reset value parameter, 1 for the acknowledge's synchronizer.
    * - ``propus_bme.sv``
      - Port gates on ``stage_n | test_mode``. A third synchronizer on ``core_clk`` from
        ``reg_rst_n`` and a hold flop after it reset the request synchronizer and the core
        side of the configuration, gate ``initial_ready`` and gate ``initial_valid`` into
        the sequencer. The ``core_configured`` synchronizer is gone.
    * - ``bme_config.sv``
-     - Reset to dirty 0, no copy-done flag, a request only when dirty, STATUS bit 1
-       constant.
+     - Reset to dirty 0, a request when dirty or before the first round after a reset,
+       copy-done gates THRESHOLD and WEIGHT writes alone, STATUS bit 1 constant.
    * - ``bme_config_core.sv``
-     - No ``core_configured`` flag, and the acknowledge leaves reset high.
+     - No ``core_configured`` flag.
    * - ``bme_sequencer.sv``
      - ``initial_ready`` no longer waits for ``core_configured``.
    * - constraints
@@ -1334,14 +1352,17 @@ final 1.0 database with the fill taken out, and holds every 1.0 cell in place.
 
 #. The registers of the patched netlist are compared with the database by name. The three
    new ones (the synchronizer's two stages and the hold flop) are added on the clock leaf
-   of the core reset's synchronizer. The four that 1.1 drops are taken out. Each of them
+   of the core reset's synchronizer. The three that 1.1 drops are taken out. Each of them
    holds 1 from reset on in the 1.1 logic, so the 1.0 logic that reads one takes the
    constant, a gate that becomes constant goes too, and a scan chain closes over the
    register, past any hold buffers on its link.
 #. The fan-in cones of the gated ports and of the registers whose own next state changed
-   (dirty, the core's acknowledge and the four flops of the handshake's synchronizers) are
-   copied from the patched netlist, down to register outputs and input ports. A copied
-   port cone drives the port's buffer, and the old cone loses its load.
+   (the register side's request, dirty bit, acknowledge and read data, and the
+   acknowledge's synchronizer) are copied from the patched netlist, down to register outputs
+   and input ports. A copied port cone drives the port's buffer, and the old cone loses its
+   load. The read data's cone holds the read multiplexer, which is copied whole, because
+   the read data no longer waits for copy-done and no net inside the 1.0 cone can be
+   matched to the patched one.
 #. ``initial_valid`` reaches the sequencer through one new gate.
 #. The core reset's logic is followed from its sources, the pin and the synchronizer's
    stage, through every gate fed only by them and ``test_mode``. The old reset is ``test_mode

@@ -9,9 +9,9 @@ diff -ruN a/rtl/bme_config.sv b/rtl/bme_config.sv
 -// after a register reset no access is acknowledged until the defaults have reached the core.
 +// four-phase request. Whenever the held values are newer than the core's copy we raise the
 +// request and freeze the held registers until the acknowledge has come back and gone again.
-+// Writes to held registers wait while that runs. The register reset returns the core's copy to
-+// the defaults too, so no copy follows it. Both sides then start in the release phase, and held
-+// writes wait until the core's acknowledge is seen low.
++// Writes to held registers wait while that runs. A register reset also resets the core's copy,
++// but the two sides may leave reset far apart, or with one clock stopped, so the register side
++// first sends the defaults once more. Held writes wait for that copy, and reads never wait.
  module bme_config
    import bme_pkg::*;
  (
@@ -23,24 +23,16 @@ diff -ruN a/rtl/bme_config.sv b/rtl/bme_config.sv
    output logic [NORM_BITS-1:0] held_threshold_low,
    output logic [NORM_BITS-1:0] held_threshold_high,
    output logic [CLASSES-1:0][RINGS-1:0][WEIGHT_BITS-1:0] held_weight
-@@ -34,7 +34,6 @@
- 
-   logic releasing;
-   logic dirty;
--  logic copy_done;
- 
-   // Address decode
-   logic threshold_selected;
-@@ -59,7 +58,7 @@
+@@ -59,7 +59,7 @@
    logic held_write;
  
    assign update_idle = !update_request && !releasing;
 -  assign access_accept = config_req && !config_ack && copy_done && (update_idle || !config_write || !held_selected);
-+  assign access_accept = config_req && !config_ack && (update_idle || !config_write || !held_selected);
++  assign access_accept = config_req && !config_ack && ((update_idle && copy_done) || !config_write || !held_selected);
    assign held_write = access_accept && config_write && held_selected;
  
    // Read data
-@@ -72,7 +71,7 @@
+@@ -72,7 +72,7 @@
      end
      if (config_addr == STATUS_ADDRESS) begin
        read_value[0] = dirty;
@@ -49,7 +41,7 @@ diff -ruN a/rtl/bme_config.sv b/rtl/bme_config.sv
      end
      if (threshold_selected) begin
        read_value[NORM_BITS-1:0] = held_threshold_low;
-@@ -98,10 +97,9 @@
+@@ -98,10 +98,9 @@
    end
  
    // Held registers
@@ -63,43 +55,28 @@ diff -ruN a/rtl/bme_config.sv b/rtl/bme_config.sv
    logic held_reset;
  
    always_ff @(posedge clock) begin
-@@ -136,14 +134,12 @@
+@@ -136,7 +135,7 @@
      if (reset) begin
        update_request <= 1'b0;
        releasing <= 1'b1;
 -      dirty <= 1'b1;
--      copy_done <= 1'b0;
 +      dirty <= 1'b0;
+       copy_done <= 1'b0;
      end else if (update_request) begin
        if (update_acknowledge_sync) begin
-         update_request <= 1'b0;
-         releasing <= 1'b1;
-         dirty <= 1'b0;
--        copy_done <= 1'b1;
-       end
-     end else if (releasing) begin
-       if (!update_acknowledge_sync) begin
-@@ -151,7 +147,7 @@
+@@ -151,7 +150,7 @@
        end
      end else if (held_write) begin
        dirty <= 1'b1;
 -    end else if (dirty || !core_configured_sync) begin
-+    end else if (dirty) begin
++    end else if (dirty || !copy_done) begin
        update_request <= 1'b1;
      end
    end
 diff -ruN a/rtl/bme_config_core.sv b/rtl/bme_config_core.sv
 --- a/rtl/bme_config_core.sv
 +++ b/rtl/bme_config_core.sv
-@@ -1,4 +1,6 @@
--// Core side of the configuration handshake, which copies the held registers into the core.
-+// Core side of the configuration handshake, which copies the held registers into the core. The
-+// register reset puts the shadow registers to the defaults and the acknowledge high, so that a
-+// request still standing from before the reset is seen to fall before any new copy.
- module bme_config_core
-   import bme_pkg::*;
- (
-@@ -11,7 +13,6 @@
+@@ -11,7 +11,6 @@
    input  logic [CLASSES-1:0][RINGS-1:0][WEIGHT_BITS-1:0] held_weight,
    output logic copy_wanted,
    output logic update_acknowledge,
@@ -107,13 +84,11 @@ diff -ruN a/rtl/bme_config_core.sv b/rtl/bme_config_core.sv
    output logic [NORM_BITS-1:0] threshold_low,
    output logic [NORM_BITS-1:0] threshold_high,
    output logic [CLASSES-1:0][RINGS-1:0][WEIGHT_BITS-1:0] weight
-@@ -27,11 +28,9 @@
-   // Handshake
+@@ -28,10 +27,8 @@
    always_ff @(posedge clock) begin
      if (reset) begin
--      update_acknowledge <= 1'b0;
+       update_acknowledge <= 1'b0;
 -      core_configured <= 1'b0;
-+      update_acknowledge <= 1'b1;
      end else if (copy) begin
        update_acknowledge <= 1'b1;
 -      core_configured <= 1'b1;
@@ -288,7 +263,7 @@ diff -ruN a/rtl/propus_bme.sv b/rtl/propus_bme.sv
      .copy_allowed(copy_allowed)
    );
  
-@@ -275,38 +303,32 @@
+@@ -275,7 +303,6 @@
      .config_rdata(config_rdata_flop),
      .update_request(update_request),
      .update_acknowledge_sync(update_acknowledge_sync),
@@ -296,13 +271,9 @@ diff -ruN a/rtl/propus_bme.sv b/rtl/propus_bme.sv
      .held_threshold_low(held_threshold_low),
      .held_threshold_high(held_threshold_high),
      .held_weight(held_weight)
-   );
- 
+@@ -284,29 +311,24 @@
    // Handshake crossings
--  bme_sync u_request_sync (
-+  // Both synchronizers of the handshake leave reset high, so that after a register reset each
-+  // side waits for the other's real level before a new request
-+  bme_sync #(.RESET_VALUE(1'b1)) u_request_sync (
+   bme_sync u_request_sync (
      .clock(core_clk),
 -    .reset(core_reset),
 +    .reset(config_reset),
@@ -311,6 +282,8 @@ diff -ruN a/rtl/propus_bme.sv b/rtl/propus_bme.sv
    );
  
 -  bme_sync u_acknowledge_sync (
++  // The acknowledge's synchronizer leaves reset high, so that after a register reset the register
++  // side waits for the core's real acknowledge to be low before its first request
 +  bme_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
      .clock(reg_clk),
      .reset(reg_reset),

@@ -121,13 +121,18 @@ def main():
             walk(net)
             root_list.append(("port", target, net))
         elif kind == "pin":
+            # The register's name may hold * for any text, as the layout's names may differ in
+            # their suffixes
             instance, _, pin = target.rpartition("/")
-            key = next((name for name in cells if database_name(name) == instance), None)
-            if key is None:
+            pattern = re.compile(re.escape(instance).replace(r"\*", ".*") + "$")
+            keys = [name for name in cells
+                    if SEQUENTIAL.match(cells[name][0]) and pattern.match(database_name(name))]
+            if not keys:
                 raise SystemExit(f"cones.py: no register {instance} in the netlist")
-            net = cells[key][1][pin]
-            walk(net)
-            root_list.append(("pin", target, net))
+            for key in sorted(keys):
+                net = cells[key][1][pin]
+                walk(net)
+                root_list.append(("pin", f"{database_name(key)}/{pin}", net))
         elif kind == "cell":
             key = next((name for name in cells if database_name(name) == target), None)
             if key is None:

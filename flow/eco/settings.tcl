@@ -1,18 +1,20 @@
 # Release 1.1 ECO settings of propus_bme
 
 # Cones taken from the patched netlist: the gated ports, and the registers whose own next-state
-# logic changed (dirty, and the handshake flops that now leave reset high)
+# logic changed. Those are the register side's request, dirty bit, acknowledge and read data,
+# which follow the new acceptance of accesses, and the acknowledge's synchronizer, which now
+# leaves reset high.
 set eco_cone_ports {fill_ready initial_ready refined_valid config_ack}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend eco_cone_ports config_rdata\[$bit\]
 }
 set eco_cone_pins {
-  u_config.dirty$_DFFE_PP_/D
-  u_config_core.update_acknowledge$_DFFE_PP_/D
-  u_request_sync.first_stage$_DFF_P_/D
-  u_request_sync.second_stage$_DFF_P_/D
-  u_acknowledge_sync.first_stage$_DFF_P_/D
-  u_acknowledge_sync.second_stage$_DFF_P_/D
+  u_config.dirty$*/D
+  u_config.update_request$*/D
+  u_config.config_ack$*/D
+  u_config.config_rdata*/D
+  u_acknowledge_sync.first_stage$*/D
+  u_acknowledge_sync.second_stage$*/D
 }
 
 # Registers that release 1.1 adds: the register reset's synchronizer on core_clk and its hold flop
@@ -23,11 +25,9 @@ set eco_new_registers {
 }
 
 # Registers that release 1.1 removes, with the value that the 1.0 logic reads from each from now
-# on. The core's copy holds a complete set from every reset on, so it counts as configured, and
-# the register side never waits for a copy. The equivalence proof against the patched netlist
-# checks each value.
+# on. The core's copy holds a complete set from every reset on, so it counts as configured. The
+# equivalence proof against the patched netlist checks each value.
 set eco_constants {
-  u_config.copy_done$_DFFE_PP_ 1
   u_config_core.core_configured$_DFFE_PP_ 1
   u_configured_sync.first_stage$_DFF_P_ 1
   u_configured_sync.second_stage$_DFF_P_ 1
