@@ -19,6 +19,15 @@ the built design against the requirements, by hand and without running a flow, a
 R19 to R24. Their fixes are in Propus-BME plan (Clocks, resets and modes, and Test), in
 the constraints and in the specification's limits.
 
+Release 1.1 changes the reset gates of the ports and the reset of the configuration's
+core side. The architecture's plan for it had already been broken once, which gave R25 to
+R29. Before its patch was written, one reviewer who had no part in the ECO's design read the
+1.1 specification (Propus-BME interface and plan) against the requirements, worked cases
+through the 1.0 RTL changed as specified, and ran small directed simulations of such a
+sketch. That gave R30 to R36. The fixes are in the specification, the patch and the ECO
+stage (Propus-BME plan, Release 1.1 ECO). Run 037 and the bench of 1.1 then found two
+faults of the fixes themselves, R37 and R38.
+
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
 the ports, so the runs against the reference model catch a wrong pixel only where it
@@ -288,6 +297,130 @@ changes the result. Distinct band content makes that likely, not certain.
        1.5 times it, 100,050 cells. It counts 46,506 cells, buffers and ties aside, of
        the 46,583 that synthesis gave (run 033).
 
+   * - R25
+     - With the port gates on the synchronizer stage, a reset pin asserted in a capture
+       cycle still reached the gated outputs through the stage's clear, which timing
+       skips by default, so with the multicycle lines removed nothing would report a path
+       with no time in it.
+     - Serious
+     - The gates take ``stage_n | test_mode``. In shift and capture every output is its
+       flop, which takes the pin as a synchronous reset, so no path runs from a reset pin
+       to a port in any mode.
+     - Sign-off slack of the 1.1 configuration in shift and capture with no multicycle or
+       test-mode false path on the reset pins, and its exceptions check (run 0RR). Bench run
+       ``registers,weights,test_mode`` shows each output following its flop in test mode,
+       and the reset test of 1.1 allows a port to stay high only up to the first edge of
+       its clock there.
+   * - R26
+     - The ECO changes the register port's function in func, so a proof of the ECO
+       netlist against the 1.0 netlist must fail, and one that passed would lack the
+       change.
+     - Serious
+     - The only equivalence claim is the final ECO netlist against the patched RTL.
+     - Sign-off equivalence and RTL checks of the 1.1 configuration, whose files.synth is
+       the patched netlist (run 0RR).
+   * - R27
+     - Bring-up with ``reg_rst_n`` released and ``core_rst_n`` held: the first THRESHOLD
+       write waited for a core copy that a core in reset never takes, and the port hung.
+     - Serious
+     - The core side of the configuration is reset by the register reset through its own
+       synchronizer, and not by the core reset. Copies go on during a core reset.
+     - Bench runs ``core_reset`` (reads and THRESHOLD and WEIGHT writes during a long core
+       reset, then blocks that use the written values), ``reg_ratios`` (a register reset
+       alone in mid-traffic and during an update, at 11:1, 2:1, 1:1 and 1:4, with every
+       block's result matched against each complete value set) and ``core_reset`` and
+       ``reg_reset`` (an access of each port in the first cycle after each reset).
+   * - R28
+     - With reads open, a STATUS read on the first edge after a register reset returned
+       update_pending 0 while the core still held the old weights.
+     - Moderate
+     - Both sides reset to the defaults together, and the specification states what each
+       STATUS bit reads after each reset.
+     - Bench run ``reg_reset`` reads STATUS and a WEIGHT register at Rr + 1 and checks
+       them against the specification.
+   * - R29
+     - Incremental placement spreads cells again, so new buffers in the crowded centre
+       channel would move 1.0 cells.
+     - Moderate
+     - Every 1.0 cell is locked and don't-touch through the ECO, and only new cells are
+       placed, beside their loads.
+     - The frozen placement check and the goal of no cell moved or resized (run 0RR).
+   * - R30
+     - During a register reset the sequencer took a vector that the port never offered,
+       because its acceptance used the ``initial_ready`` flop and not the gated port. One
+       port transfer gave two blocks.
+     - Serious
+     - ``initial_valid`` reaches the sequencer through the same gate as ``initial_ready``.
+     - Bench run ``reg_reset`` holds a vector on ``initial_valid`` through a register reset
+       and counts one transfer and one refined vector.
+   * - R31
+     - With ``core_clk`` or ``reg_clk`` stopped across a register reset in mid-update, a
+       stale acknowledge or request completed a new handshake, so the core's copy differed
+       from the registers with update_pending at 0.
+     - Moderate
+     - The acknowledge's synchronizer leaves reset high, so the register side waits for the
+       core's real acknowledge, and the register side makes one round of the handshake
+       after every register reset before it takes a THRESHOLD or WEIGHT write. A stopped
+       ``reg_clk`` can still leave the core with the values from before the reset until it
+       runs again, which Propus-BME interface, Resets, states.
+     - Bench run ``clock_stops`` stops each clock across a register reset during an
+       update, then writes, and checks that once a write has been acknowledged and STATUS
+       reads update_pending 0, blocks use the register values.
+   * - R32
+     - A block taken at the edge where the register reset asserts could start with a
+       shadow copy that was partly reset, because the reset reaches the shadow flops
+       through the asynchronous stage at different times.
+     - Moderate
+     - The core side takes the register reset from a flop after its synchronizer, which
+       also drives the ``initial_ready`` gate and the sequencer's gate, so all of them see
+       it at one edge.
+     - The flop's paths are timed in func by sign-off (run 0RR). Bench run ``reg_reset``
+       takes a block at the first edge after the pin falls and checks that it uses the
+       values from before the reset. RTL simulation has no such race, so no bench run can
+       show the fault itself.
+   * - R33
+     - The integration notes and the review still described release 1.0.
+     - Moderate
+     - Propus-BME integration notes and this review are brought to 1.1.
+     - This document and the integration notes.
+   * - R34
+     - The update time of "about 4 to 8 ``reg_clk`` cycles" holds only near 11:1. At 1:4
+       an update took about 30.
+     - Minor
+     - The specification gives the time in both clocks.
+     - Bench run ``reg_ratios`` measures updates at 1:4.
+   * - R35
+     - In func ``reg_rst_n`` into the new synchronizer was bounded only by one ``reg_clk``
+       period.
+     - Minor
+     - It gets one ``core_clk`` period there.
+     - Sign-off constrained and slack checks of the 1.1 configuration (run 0RR).
+   * - R36
+     - Wording that a testbench could not check: an exception that applied to one port only,
+       the registers' return to the defaults "from the first ``core_clk`` edge", the test-mode
+       exception of ``initial_ready``, and ``reg_rst_n``'s timing against both clocks.
+     - Minor
+     - Propus-BME interface, Resets and Port timing, state each.
+     - The bench runs named under R25 to R28.
+   * - R37
+     - Sign-off of the first ECO layout found the removal of the synchronizer clears 26 ps
+       short in shift and capture. The review had found it met with nanoseconds to spare,
+       but the reset pins may rise at the mean clock arrival there.
+     - Moderate
+     - A stage of the ECO puts delay cells ahead of each clear that misses 10 ps of removal
+       on the routed extraction, and routes them.
+     - Sign-off slack in shift and capture at SS, TT and FF (runs 037, 038 and 0RR).
+   * - R38
+     - With the fixes of R31, a register reset with ``core_clk`` at a quarter of
+       ``reg_clk`` let the register side leave reset before the core side had taken its
+       own, see the old acknowledge low and accept a THRESHOLD write whose copy the core's
+       reset then lost.
+     - Serious
+     - After every register reset the register side makes one round of the handshake
+       before it takes a THRESHOLD or WEIGHT write (Propus-BME plan, Configuration
+       handshake).
+     - Bench runs ``reg_ratios`` and ``clock_stops``, which found it.
+
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64
 words each), the mirror at 16 columns (same banks, top two word bits offset), the
@@ -299,7 +432,12 @@ per block with the frames alternating, the array's cell estimate, IR drop at abo
 the room for pins on the north edge, and the scan port budgets. The review of the test
 modes found these sound: the hold of the shift paths is timed in every mode, ``test_mode``
 (0, 1, 1) and ``scan_en`` (0, 1, free) each change value between the modes, and the die
-of 50,191.9 um2 meets the specification's goal of 50,200 um2.
+of 50,191.9 um2 meets the specification's goal of 50,200 um2. The review of 1.1 found these
+sound: the first-access edges R + 2 for fills and vectors, Rr + 1 for reads with STATUS at
+0x0000_0002 and the WEIGHT defaults, the test-mode gates, which leave no path from a reset
+pin to a port, the held words staying frozen from a request until its release at 11:1 and
+1:4, copies going on during a core reset, blocks in flight keeping their weights, and a 1.0
+driver that polls core_configured.
 
 Because the tile-stack tags are cleared at each block's step 0 (R16), no gap is needed
 between blocks and the spare of R12 is exactly 10 cycles.
