@@ -306,7 +306,8 @@ writes, and bits outside the listed fields read 0 and ignore writes.
 
 update_pending is 1 from the acknowledge of a THRESHOLD or WEIGHT write until the core has
 taken a copy that contains the value, and 0 otherwise. It reads 0 from the end of a register
-reset on, because the core's copy then already holds the defaults. core_configured always
+reset on, because a register reset returns the core's copy to the defaults too (see Resets for
+a clock stopped during the reset). core_configured always
 reads 1, because the core's copy holds a complete set of values at all times. It is kept so
 that software written for release 1.0, which waits for it after a reset, runs unchanged. With
 nothing being written, STATUS therefore reads 0x0000_0002 at every access, the first one
@@ -560,8 +561,9 @@ the pin rises. We write R for the core reset and Rr for the register reset on ``
 The core side of the configuration takes the register reset through one more flop, so that
 the vector port, the sequencer and the core's copy all see it at the same edge. It enters
 reset at the first ``core_clk`` edge after ``reg_rst_n`` falls, takes its reset values at the
-second, and leaves reset at Rc, the third ``core_clk`` edge after the pin rises.
-``initial_ready`` is low from the first of these edges up to and including Rc.
+second, and leaves reset at Rc, the third ``core_clk`` edge after the pin rises. A vector
+may still be taken at the first of these edges. From the next edge up to and including Rc,
+``initial_ready`` is low.
 
 A clock may be stopped while its reset is asserted. The logic behind it then takes its
 reset at the clock's first edges after it starts again, because the synchronizer holds the
