@@ -54,7 +54,7 @@ except = [
 ]
 reason = "the ECO removes the registers that release 1.1 drops and the logic that only they or the replaced cones fed, and adds the register reset's synchronizer and hold flop on core_clk"
 
-# Goals of the ECO, set once run 039 had counted the change
+# Goals of the ECO, set once run 040 had counted the change
 # No cell of release 1.0 moves or changes size, because the ECO locks and don't-touches them all.
 [[goal]]
 figure = "cells_moved"
@@ -64,23 +64,25 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 160 cells were added: 124 by the edit (104 copied cone cells, the three new flops, eleven copied
-# reset cells, the initial_valid gate, an inverter and four ties), the repair buffers of the new
-# nets and 14 delay cells ahead of the synchronizer clears. The bound leaves a quarter for a
-# rerun that places them differently, and catches an ECO that grows into a resynthesis.
+# 350 cells were added, most of them the copied cones of the register side's read data, whose
+# read multiplexer could not be kept, then the three new flops, the copied reset cells, the
+# port gates, the initial_valid gate, ties, repair buffers of the new nets and the delay cells
+# ahead of the synchronizer clears. The bound leaves a quarter for a rerun that repairs or places
+# them differently, and catches an ECO that grows into a resynthesis.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 440
 
-# The three registers that 1.1 drops and the gates that only they or the replaced cones fed
+# The three registers that 1.1 drops and the 239 cells that only they or the replaced cones fed,
+# the old read multiplexer among them
 [[goal]]
 figure = "cells_removed"
-max = 58
+max = 250
 
-# 328 nets were routed again, with the same quarter on top
+# 966 nets were routed again, with the same quarter on top
 [[goal]]
 figure = "nets_rerouted"
-max = 410
+max = 1200
 
 # SRAMs
 [[macro]]
