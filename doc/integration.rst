@@ -13,24 +13,35 @@ plan. These notes collect what the chip needs from the block and what the block 
 from the chip.
 
 The block is timed in three modes: func, and shift and capture for launch-on-capture
-test (Propus-BME plan, Test). The final layout is that of run 032. A whole sign-off run
-on it in func, shift and capture at SS, TT and FF gives SIGNOFF PASS with 27 checks passed
-(run 033). Its lock check found no locked limits beside the checkout it ran from, so it
-had nothing to compare and counts as not applicable. The block is still not signed off,
-because both targets of the specification's layer RC requirement are missed (see Known
-limitations). Each figure below names the run that measured it, and every power and IR
-figure rests on an estimate of the SRAM power.
+test (Propus-BME plan, Test). Release 1.1 changes how the ports close on reset and how
+the register reset reaches the core side of the configuration. It is made as a functional
+ECO on the 1.0 layout of run 032, and the final layout is the ECO database. The ECO adds
+its cells on free sites and routes again only the nets it touches, so the outline, the
+pins, the supply grid, the clock tree and the place of every 1.0 cell stay as they were.
+The sign-off of the final layout in func, shift and capture at SS, TT and FF is run 0NN.
+The block is still not signed off, because both targets of the specification's layer RC
+requirement are missed (see Known limitations).
+
+Each figure below names the run that measured it. Runs 032 and 033 measured the 1.0
+layout. Their figures for the outline, the pins and the supply pins hold for the final
+layout as they stand, while their timing, power and drop figures describe release 1.0
+and are marked so. Every power and IR figure rests on an estimate of the SRAM power.
 
 
 Hand-off views
 ==============
 
-``make``, whose default target builds the views, takes the clock tree database through
-routing, the ECO stage and the finishing stage, and writes every view from the final
-database into ``build/views/``, in one session for each mode and corner. The ECO stage
-adds a delay cell at each end that routing left under 3 ps of FF hold, which on the final
-layout was one SRAM address pin (run 032). The GDS and the final DEF it is streamed from
-also stay in ``build/layout/``.
+``make``, whose default target builds the views, first builds the 1.0 layout in
+``build/layout/``. It takes the clock tree database through routing, the flow's own ECO
+stage, which adds a delay cell at each end that routing left under 3 ps of FF hold (one
+SRAM address pin on run 032), and the finishing stage. The functional ECO of release 1.1
+then starts from that final database in ``build/eco/layout/``. It edits the database in
+place, puts delay cells ahead of the reset synchronizers' clears, repairs and routes the
+touched nets and puts the fill back (Propus-BME plan, Release 1.1 ECO). The finishing
+stage of 1.0 writes the final database of the ECO, and every view is written from it into
+``build/views/``, in one session for each mode and corner. The GDS and the final DEF it
+is streamed from also stay in ``build/eco/layout/``. ``make views`` on its own writes the
+views of the 1.0 layout into ``build/views-1.0/``.
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +108,22 @@ These figures come from a scratch session that read run 032's func models at SS 
 the derates. The SDC views also derate the SRAM library cells by 10%, which only flat
 timing needs.
 
-``make check-views`` reads the LEF, the timing models and the netlist as the macro of a
-one-instance top, and compares its pins, sides, obstructions and the slack through every
-port in func and capture at each corner with the final layout timed from the SPEF and SDC
-views, within 1 ps. On the final layout it passes (run 032). In each func session 970 of
-the 974 port checks agree and in each capture session 1,010 of 1,018, the largest
-difference being 0.57 ps (``initial_ready``, ``core_clk`` hold, func at SS). The other 4
-checks in func and 8 in capture are those of ``core_rst_n`` and ``reg_rst_n``, which the
-check leaves out and names in its output. The timing models cannot carry the reset pins'
-constraints, so nothing compares the models' reset arcs with the layout, and the chip must
-time the reset pins by the constraints given under Timing, Reset pins.
+The read-back check (``make check-views``) reads the LEF, the timing models and the
+netlist as the macro of a one-instance top, and compares its pins, sides, obstructions
+and the slack through every port in func and capture at each corner with the layout timed
+from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the ECO database
+(run 0NN). On the 1.0 layout it passed, the largest difference being 0.57 ps
+(``initial_ready``, ``core_clk`` hold, func at SS, run 032). In func the check leaves
+``core_rst_n`` and ``reg_rst_n`` out and names them in its output, because the timing
+models cannot carry their constraints there, and the chip must time them by the
+constraints given under Timing, Reset pins. In capture release 1.1 times the reset pins as
+data inputs with the synchronizers' recovery and removal, and the check compares them too.
+Note that ``make check-views`` alone reads the 1.0 layout, while ``make eco-check-views``
+reads the ECO's.
 
 ``make check-views-faults`` gives the check three damaged views (a LEF pin with the wrong
 direction, an obstruction over the supply pin layer and a setup arc moved by 5 ps), and
-the check fails each of them as it should (run 032).
+the check failed each of them as it should on the 1.0 views (run 032).
 
 
 Outline and pins
@@ -172,8 +185,9 @@ has no pins.
 
 The pin placer chooses the exact position and layer of each pin inside its stretch, so
 the top should take positions from the LEF rather than from this table. The table was
-read from the final DEF (run 032), every pin lies inside the stretch that the floorplan
-gives its edge, and the LEF view carries the same pins, as its read-back check shows.
+read from the final DEF of 1.0 (run 032), every pin lies inside the stretch that the
+floorplan gives its edge, and the LEF view carries the same pins, as its read-back check
+shows.
 
 Signals stay on M1 to M7 inside the block, and the router uses M2 to M7 (M1 carries cell
 pins only). M8 and M9 carry power only. The SRAMs block M1 to M4, so the block's own
@@ -205,12 +219,14 @@ Clocks
      - 10 ns
      - Register port, held configuration registers, request side of the handshake
 
-The two clocks are asynchronous, and the chip needs no phase relation between them. In
-func ``core_clk`` must run at least four times as fast as ``reg_clk`` (see Known
-limitations). Inside the block only the configuration handshake crosses, through two-flop
-synchronizers, and each crossing is bounded by one period of its receiving clock in every
-mode. In shift and capture the tester drives both clocks at 10 ns, and a capture pulses
-one of them only (see Test).
+The two clocks are asynchronous, and the chip needs no phase or frequency relation
+between them. Release 1.0 needed ``core_clk`` to run at least four times as fast as
+``reg_clk`` in func, and release 1.1 has no such rule. Inside the block only the
+configuration handshake crosses, its request into the core and its acknowledge out of it,
+each through a two-flop synchronizer. Each crossing is bounded by one period of its
+receiving clock in every mode. ``reg_rst_n`` also enters the ``core_clk`` domain, through
+a reset synchronizer of its own (see Resets). In shift and capture the tester drives both
+clocks at 10 ns, and a capture pulses one of them only (see Test).
 
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV, with
 setup and hold checked at SS (0.63 V, 100 C) and at FF. Jitter on either clock beyond
@@ -220,15 +236,23 @@ that uncertainty is not covered by the block's timing.
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are active low, one for each clock domain. In func each
-is asynchronous and passes through a reset synchronizer in its own domain, so assertion
-takes effect at once and release is synchronous to the domain's clock. The clock must
-therefore run while a reset is released, and it need not run while the reset is
-asserted. The ready, valid and acknowledge outputs of a domain are low from the moment
-its reset asserts. The reset ends at the edge R at which the synchronized reset is
-released, the second rising edge of the domain's clock after the pin rises in
-simulation. In shift and capture ``test_mode`` bypasses the synchronizers, and each
-reset pin acts on its domain directly (see Test).
+``core_rst_n`` and ``reg_rst_n`` are active low. In func each is asynchronous and passes
+through reset synchronizers, so assertion takes effect at once and release is synchronous
+to the clock. ``core_rst_n`` has one synchronizer on ``core_clk`` for the core.
+``reg_rst_n`` has one on ``reg_clk`` for the register side and, from release 1.1, a third
+on ``core_clk`` for the core side of the configuration, which is the core half of the
+handshake and the core's copy of the thresholds and weights. The core side takes that
+reset through one more flop, so that the vector port, the sequencer and the core's copy
+all see it at the same edge.
+
+The ready, valid and acknowledge outputs and the read data are low from the moment the
+reset of the logic behind them asserts, without waiting for a clock edge. The one
+exception is ``initial_ready`` under a register reset, which falls through the flop at the
+first ``core_clk`` edge after ``reg_rst_n`` falls. A clock may be stopped while its reset
+is asserted. Its synchronizer then holds the reset until the second edge after the pin
+has risen, so the logic behind it takes its reset at the first edges once the clock runs
+again. In shift and capture ``test_mode`` bypasses the synchronizers, each reset pin acts
+at the clock edges as a synchronous reset, and every output follows its flop (see Test).
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -238,68 +262,79 @@ reset pin acts on its domain directly (see Test).
      - Effect
      - What the chip does next
    * - Both, as at power-up
-     - Every port is closed. The register side sends the default thresholds and
-       weights to the core, and ``config_ack`` and ``initial_ready`` stay low until
-       that copy has completed.
+     - Every port is closed. Both sides of the configuration take the defaults together
+       and no update is pending. The register side then sends the defaults once, which
+       changes nothing in the core.
      - Program the registers if the defaults do not suit, preload the band, then send
        vectors (see Bring-up).
    * - Core alone
      - Blocks in flight, fills in the fill path and waiting results are dropped. The
-       band contents are undefined. The registers keep their values, and
-       ``initial_ready`` stays low until the core has taken a fresh copy of them.
+       band contents are undefined. The thresholds and weights keep their values on both
+       sides, an update in progress completes during the reset, and the register port
+       runs on.
      - Reload the band as for a new block row before the next vector. The register
        values need not be written again.
    * - Register alone
-     - THRESHOLD and WEIGHT return to their reset values, and the defaults are sent to
-       the core. Blocks in flight finish with the weights they carry. ``config_ack``
-       stays low until the copy has completed.
-     - Write the thresholds and weights again if the chip uses other values. The core
-       ports run on, and the band stays valid.
+     - THRESHOLD and WEIGHT return to their reset values on the register side and in the
+       core's copy together, and an update in progress is abandoned. Blocks in flight
+       finish with the weights they carry, and every block taken after the reset uses
+       the defaults or later values. ``initial_ready`` is low until the core side leaves
+       reset, and ``config_ack`` until the register side does. THRESHOLD and WEIGHT
+       writes then wait for one update of the defaults.
+     - Write the thresholds and weights again if the chip uses other values. Fills and
+       results run on, and the band stays valid.
+
+Release 1.0 reset the core's copy with the core reset and sent the defaults by a copy
+after a register reset, so ``initial_ready`` or ``config_ack`` stayed low after either
+reset until that copy had completed. Release 1.1 sends the defaults once after a register
+reset too, but only to bring the two sides of the handshake into step, so only THRESHOLD
+and WEIGHT writes wait for it.
 
 Reset sequence
 --------------
 
 At power-up both resets must be asserted while the supplies come up, with ``test_mode``
-and ``scan_en`` at 0, and both clocks must be running before either is released. The
-order of release is free, but the register port answers nothing until the core is out of
-reset and has taken its first copy (see Known limitations). Releasing ``core_rst_n``
-first, or both together, keeps that stall to the few cycles of the first copy. Once both
-are out, STATUS reads 0x0000_0002.
+and ``scan_en`` at 0. They can be released in either order once the clocks run, and no
+port waits for the other reset. With nothing being written, STATUS reads 0x0000_0002 at
+every access, the first one after either reset included.
 
 The first access after each reset is taken at the following edges, counted in RTL
-simulation at the functional periods with no update in progress. R is the end of the
-reset of the port's own domain, and a transfer offered in the first cycle after R is
-taken at the first edge at which its ready or acknowledge is high.
+simulation at the functional periods with no update in progress. R is the end of the core
+reset, the second ``core_clk`` edge after ``core_rst_n`` rises, at which its synchronizer
+releases. Rr is the register side's, the second ``reg_clk`` edge after ``reg_rst_n``
+rises, and Rc is the ``core_clk`` edge at which the core side of the configuration leaves
+reset, the third after ``reg_rst_n`` rises. A transfer offered in the first cycle after
+the edge that ends its reset is taken at the edge given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 30 28
+   :widths: 16 14 22 24 24
 
-   * - Case
+   * - Reset
      - ``fill_ready``
      - ``initial_ready``
-     - ``config_ack`` for a request waiting from the first cycle after R
-   * - Both resets released together, or the core first
+     - ``config_ack`` for a read or another write
+     - ``config_ack`` for a THRESHOLD or WEIGHT write
+   * - Core alone
      - R + 2
-     - About 24 ns after the register side's R
-     - R + 7
-   * - Register reset released first
      - R + 2
-     - R + 5
-     - About four ``reg_clk`` cycles after ``initial_ready`` rises
-   * - Core reset alone, held for three ``reg_clk`` cycles or more
-     - R + 2
-     - R + 5
-     - Not delayed for reads
-   * - Core reset alone, shorter
-     - R + 2
-     - About three ``reg_clk`` cycles after the pin fell, because the register side
-       must first see that the core has lost its copy
-     - Not delayed for reads
-   * - Register reset alone
+     - Not delayed
+     - Not delayed
+   * - Register alone
      - Not affected
-     - Low for a cycle or two around the copy
-     - R + 7
+     - Rc + 1
+     - Rr + 1
+     - Rr + 11
+   * - Both
+     - R + 2
+     - R + 2 or Rc + 1, whichever is later
+     - Rr + 1
+     - Rr + 11
+
+When both pins rise together, R + 2 and Rc + 1 are the same edge. The THRESHOLD or WEIGHT
+write waits until the register side has made its round of the handshake with the core
+side, which the table gives at the func clocks. With a slower ``core_clk`` the round takes
+longer, about five ``reg_clk`` and five ``core_clk`` cycles after Rr.
 
 In silicon each synchronizer on the way can add one cycle of its clock to these counts.
 What happens to a transfer offered during a reset, and which writes wait, is given in
@@ -315,10 +350,12 @@ Configuration
 THRESHOLD and the fifteen WEIGHT registers reset to the paper's values, so an engine
 with defaults can run without any register write. Every accepted THRESHOLD or WEIGHT
 write starts an update into the core, and a further write to either is acknowledged
-only after that update, about 4 to 8 ``reg_clk`` cycles later. Writing all sixteen
-registers therefore takes up to about 130 ``reg_clk`` cycles, or 1.3 us. The core takes
-a copy only in a cycle in which it accepts no vector, and each block uses one consistent
-set of values.
+only after that update has completed. An update takes about five ``reg_clk`` cycles and
+five ``core_clk`` cycles, which is 6 to 8 ``reg_clk`` cycles at the func clocks and about
+30 when ``core_clk`` runs at a quarter of ``reg_clk``. Writing all sixteen registers at
+the func clocks therefore takes up to about 130 ``reg_clk`` cycles, or 1.3 us. The core
+takes a copy only in a cycle in which it accepts no vector, and each block uses one
+consistent set of values.
 
 When a block must see the new values for certain, software writes the registers, reads
 STATUS until update_pending is 0, and only then lets the fetch unit send that block's
@@ -383,11 +420,15 @@ in that cycle and 0 otherwise. A read is acknowledged in the cycle after the req
 seen. A request seen while ``config_ack`` is high is not a new one, so back-to-back
 accesses take two cycles each at best. Unmapped addresses read 0 and ignore writes.
 
-Two cases delay the acknowledge. A THRESHOLD or WEIGHT write waits while an update is in
-progress, which includes the copy that follows a core reset. After a register reset,
-and so at power-up, every access waits until the core has taken the copy of the
-defaults, for as long as the core is held in reset. A bus bridge with a time-out must
-allow for both.
+Only a THRESHOLD or WEIGHT write can wait for its acknowledge, in two cases. It waits
+while an update is in progress. After a register reset, and so at power-up, it also waits
+until the register side has sent the defaults once (Rr + 11 at the func clocks, see Reset
+sequence). Both end only on ``core_clk`` edges, so such a write waits
+for as long as ``core_clk`` is stopped (see Known limitations). A bus bridge with a
+time-out must allow for it. Reads and the other writes are never delayed, by an update or
+by a core reset. In release 1.0 every access after a register reset waited until the core
+had taken a copy of the defaults, which stalled the port for as long as the core was held
+in reset. That stall is gone.
 
 
 Timing
@@ -436,10 +477,14 @@ Port budgets
      - held at 0
      - held at 1
      - held at 1
-   * - ``core_rst_n``, ``reg_rst_n``
+   * - ``core_rst_n``
      - asynchronous (see Reset pins)
-     - 5 ns against the pin's own clock
-     - 5 ns against the pin's own clock
+     - 5 ns against ``core_clk``
+     - 5 ns against ``core_clk``
+   * - ``reg_rst_n``
+     - asynchronous (see Reset pins)
+     - 5 ns against ``reg_clk`` and against ``core_clk``
+     - 5 ns against ``reg_clk`` and against ``core_clk``
 
 A figure on an input is the input delay, the time after the clock edge by which the
 outside has settled it, and a figure on an output is the output delay, the time the
@@ -457,10 +502,10 @@ does not appear in the budget. The top's tree must balance the block's clock pin
 its own registers as if each pin were a sink with the block's mean insertion delay behind
 it. The arrivals at the registers are as follows, with the 5% derates. The range runs
 from the earliest early arrival to the latest late arrival at any register, as
-``make measure`` reads them on the routed database (run 032). The mean is the one that
+``make measure`` reads them on the routed 1.0 database (run 032). The mean is the one that
 sign-off takes as the reference of the budgets (run 033).
 
-.. list-table:: Clock arrival at the registers after the pin, final layout
+.. list-table:: Clock arrival at the registers after the pin, 1.0 layout
    :header-rows: 1
 
    * - Clock
@@ -484,11 +529,11 @@ core port at SS, which would leave the fill port 113 ps of its 410 ps.
 
 Sign-off also holds the block's port registers within 5% of the period of that mean
 (45.5 ps for ``core_clk`` in func), so the mean is a fair reference for each of them. On
-the final layout the farthest port register on ``core_clk`` sits 8.1 ps from the mean in
+the 1.0 layout the farthest port register on ``core_clk`` sits 8.1 ps from the mean in
 func at SS, and the farthest on ``reg_clk`` 2.4 ps at FF (run 033). In capture, where
 ``scan_en`` makes every register a port register, the farthest sits 13.5 ps away.
 ``make measure`` puts the port registers within -6.9 to +7.3 ps (``core_clk``) and -1.6 to
-+1.4 ps (``reg_clk``) of the mean at SS on the routed database (run 032).
++1.4 ps (``reg_clk``) of the mean at SS on the routed 1.0 database (run 032).
 
 The block's own constraints place the port delays with ``at_mean_arrival``, a procedure
 that they read from the sign-off command's installation. Before the clock tree it gives
@@ -506,41 +551,45 @@ views). The chip must therefore time ``core_rst_n`` and ``reg_rst_n`` by the fol
 constraints, which the SDC views also carry, and never by the timing models.
 
 * In func each reset pin is asynchronous. It is bounded by one period of its clock from
-  the pin to every flop it reaches, ignoring clock latency, and it has no hold check. The
-  chip owes it only a clean edge.
-* In shift and capture it is a data input of its domain, with an input delay of 5 ns,
-  half the test period, and a minimum of 0 after the mean arrival of its clock, so its
-  hold check is kept. Its paths through the bypass to ``fill_ready``, ``initial_ready``
-  and ``refined_valid``, or to ``config_ack`` and ``config_rdata``, have two test
-  cycles, which holds only while the tester keeps the rule for reset changes (see Test).
+  the pin to every flop it reaches, ignoring clock latency, and it has no hold check.
+  ``reg_rst_n`` gets one ``reg_clk`` period on the register side and one ``core_clk``
+  period into its synchronizer on ``core_clk``. The chip owes the pins only a clean edge.
+* In shift and capture each pin is a synchronous reset input of the flops behind it, with
+  an input delay of 5 ns, half the test period, and a minimum of 0 after the mean arrival
+  of its clock, so its hold check is kept. ``reg_rst_n`` is timed in this way against both
+  clocks, because it also resets the core side of the configuration.
 
-The models get these pins wrong in both modes. The func models time each reset pin as a
-clocked input, so they take off the clock latency inside the block, which the bound from
-the pin does not. At SS they read ``core_rst_n`` 193 ps and ``reg_rst_n`` 99 ps
-optimistic. The capture models keep the removal checks of the synchronizer clears, which
-the constraints leave untimed in the test modes because those stages then drive only the
-unselected input of the bypass, and they read the hold of the reset pins up to 117 ps
-pessimistic at SS. These differences come from the slack files that run 032's read-back
-check writes for both sides, including the pins that it leaves out of the comparison.
+The pins also reach the clears of the synchronizer stages in every mode. In func these
+paths fall under the bound from the pin. In shift and capture their recovery and removal
+are timed against the test clocks, and the ECO put delay cells ahead of the clears to give
+removal its margin. Release 1.0 left these checks out in the test modes, and it gave the
+paths from the reset pins to the gated outputs two test cycles on a tester rule. Release
+1.1 has no path from a reset pin to an output port in any mode (see Test).
 
-Timed by the block's own constraints, the reset pins have +54.9 ps (``core_rst_n``) and
-+51.2 ps (``reg_rst_n``) of hold at FF in shift and capture (run 033).
+The func models get these pins wrong. They time each reset pin as a clocked input, so
+they take off the clock latency inside the block, which the bound from the pin does not.
+On the 1.0 layout they read ``core_rst_n`` 193 ps and ``reg_rst_n`` 99 ps optimistic at
+SS, as the slack files that run 032's read-back check writes for both sides show,
+including the pins that it leaves out of the comparison. In capture the read-back check
+leaves the reset pins out as well, so nothing compares the capture models' reset arcs with
+the layout either.
 
 Port buffers and hold
 ---------------------
 
-Every signal port meets a buffer or a delay cell before any logic, which sign-off checks
-(run 033). Placement puts a ``BUFx2_ASAP7_75t_L`` on each port (run 020), and later
-repair resizes these buffers and puts hold cells in front of some of them. On the final
-layout the first cell behind a port is a buffer from ``BUFx2`` to ``BUFx6f`` or one of the
-hold cells ``HB1xp67`` and ``HB2xp67`` (run 032). The clock ports drive the roots of their trees,
-``scan_en`` drives three buffers of its tree 79 to 86 um east of the pin, and
-``config_wdata[31:28]`` have no load.
+Every signal port meets a buffer or a delay cell before any logic, which sign-off checks,
+and which held on the 1.0 layout (run 033). Placement puts a ``BUFx2_ASAP7_75t_L`` on each
+port (run 020), and later repair resizes these buffers and puts hold cells in front of
+some of them. The cones that the ECO copies for the gated outputs drive the same port
+buffers. On the 1.0 layout the first cell behind a port is a buffer from ``BUFx2`` to
+``BUFx6f`` or one of the hold cells ``HB1xp67`` and ``HB2xp67`` (run 032). The clock ports
+drive the roots of their trees, ``scan_en`` drives three buffers of its tree 79 to 86 um
+east of the pin, and ``config_wdata[31:28]`` have no load.
 
 The paths from input ports are padded to 17 ps of hold slack at FF on global routes, 7 ps
 above the hold margin of the routing stage, because that stage reads both corners in one
 session and sees them 5.4 to 6.3 ps better than sign-off does (run 023). In the sign-off
-of the final layout (run 033) the worst hold slack from an input port is +14.6 ps at FF,
+of the 1.0 layout (run 033) the worst hold slack from an input port is +14.6 ps at FF,
 from ``initial_vector[27]``. The worst setup slack at SS is +24.1 ps, in func at
 ``u_adder_tree.g_column[14].pair_register[25]``, and the worst hold slack at FF is
 +7.3 ps in every mode, at the SI pin of ``g_group[1].g_bank[1].u_bank.stack[65]``.
@@ -553,10 +602,13 @@ The block has full scan with eight chains. Chains 0 to 6 run on ``core_clk`` and
 on ``reg_clk``. The kit's scan flop has a QN output only, so every flop inverts, and a
 chain of odd length returns its input inverted. The chains are stitched by location after
 global placement, with their pins on the west edge. The reset synchronizers are kept off
-the chains. In the final netlist chains 0 and 3 hold 1,675 flops, chains 1, 2, 4, 5 and 6
+the chains. In the 1.0 netlist chains 0 and 3 hold 1,675 flops, chains 1, 2, 4, 5 and 6
 hold 1,674, and the register chain 306, which makes 12,026 of the 12,030 flops, the other
-four being the reset synchronizers (run 032, scan chain report). Every clock gate takes
-``scan_en`` on its SE pin, so all clocks reach their flops during shift.
+four being the reset synchronizers (run 032, scan chain report). The ECO of release 1.1
+closes each chain over the four flops that 1.1 drops, three on the register chain and one
+on a core chain. Its three new flops, the register reset's synchronizer on ``core_clk``
+and the flop after it, stay off the chains. Every clock gate takes ``scan_en`` on its SE
+pin, so all clocks reach their flops during shift.
 
 .. list-table:: Test pins by mode
    :header-rows: 1
@@ -572,7 +624,7 @@ four being the reset synchronizers (run 032, scan chain report). Every clock gat
      - 1
      - 1
      - Static in every mode. At 1 each reset synchronizer passes its pin straight to
-       its domain.
+       its domain, and every output is its flop alone.
    * - ``scan_en``
      - 0
      - 1
@@ -586,9 +638,10 @@ four being the reset synchronizers (run 032, scan chain report). Every clock gat
      - Half of the chain's clock period in every mode
    * - ``core_rst_n``, ``reg_rst_n``
      - asynchronous resets
-     - data inputs
-     - data inputs, released across the at-speed pulses
-     - In the test modes each pin acts on its domain at the next edge
+     - synchronous resets
+     - synchronous resets, released across the at-speed pulses
+     - In the test modes each pin acts on its domain at the next edge. ``reg_rst_n``
+       also resets the core side of the configuration, through a flop on ``core_clk``.
 
 Test is launch-on-capture, and the chip's test controller must keep to this protocol,
 whose reasons are in Propus-BME plan, Test:
@@ -603,10 +656,13 @@ whose reasons are in Propus-BME plan, Test:
    ``scan_en`` at 0 and both resets released. Never pulse both clocks in one capture,
    because the paths between the domains are timed only as asynchronous crossings.
 #. Raise ``scan_en`` at the tester rate and shift the result out.
-#. Change a reset pin only in a test cycle in which the tester strobes none of
-   ``fill_ready``, ``initial_ready``, ``refined_valid``, ``config_ack`` and
-   ``config_rdata``. Through the bypass a reset pin gates these outputs, and that path is
-   timed over two test cycles.
+
+In the test modes no reset pin reaches an output port. A port closes only at the first
+edge of its clock after its reset pin falls, and ``initial_ready`` can be high while
+``reg_rst_n`` holds the core side of the configuration in reset, so the tester's expected
+values follow the flops. Release 1.0 gated the outputs with the reset pins themselves in
+these modes and needed the tester to change a reset pin only in a cycle in which it
+strobed none of the gated outputs. Release 1.1 has no such rule.
 
 The capture timing models give ``scan_en`` its setup and hold arcs against both clocks,
 so the chip can time its test controller against the 5 ns budget. At-speed test covers
@@ -621,10 +677,10 @@ Power
 -----
 
 The testbench's sustained workload gives the activity, and sign-off reads the block's
-power from it at TT in func. On the final layout that is 116.4 mW over a workload of
+power from it at TT in func. On the 1.0 layout that is 116.4 mW over a workload of
 2,995 ns (run 033).
 
-.. list-table:: Power of the workload on the final layout (run 033)
+.. list-table:: Power of the workload on the 1.0 layout (run 033)
    :header-rows: 1
 
    * - Part
@@ -677,14 +733,14 @@ IR drop
 -------
 
 The specification allows 3% static drop per rail. Sign-off computes the drop at the
-workload's power, so each SRAM draws its estimated 8.1 mW in it. On the final layout it
+workload's power, so each SRAM draws its estimated 8.1 mW in it. On the 1.0 layout it
 reads 1.76% (12.3 mV) on VDD and 2.26% (15.8 mV) on VSS, both worst in the top row of the
 center channel, at x = 225.2 and 223.6 um (run 033). Sign-off takes its percentages of
 0.7 V, so its 3% is 21 mV.
 
 The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
 drop of the top's grid to those straps adds to the block's, so the two levels must share
-the 3%. On the final layout the block leaves the top 1.24 points (about 8.7 mV) on VDD and
+the 3%. On the 1.0 layout the block leaves the top 1.24 points (about 8.7 mV) on VDD and
 0.74 points (about 5.2 mV) on VSS. For example, a top grid that loses 6 mV on VSS to the
 block's pins would take the total over the limit. The block's share must be agreed with
 the chip, and the block's grid is then checked against that share rather than the whole
@@ -694,50 +750,55 @@ limit.
 Known limitations
 =================
 
-* **Clock ratio for the register reset.** A register reset drops the configuration
-  request at its first ``reg_clk`` edge and loads the defaults one edge later. A core copy
-  under way sees the request fall within three ``core_clk`` cycles, before the words
-  change, only while ``core_clk`` runs at least four times as fast as ``reg_clk``. In func
-  the ratio is eleven. In shift and capture both clocks run at 10 ns, where the handshake
-  carries no configuration. Simulation takes all old or all new values, so no test shows
-  a violation of the ratio.
-* **Register port stall while the core is held in reset.** After a register reset
-  ``config_ack`` stays low, reads included, until the core has taken the copy of the
-  defaults, which cannot happen while ``core_rst_n`` is low. During a core reset alone,
-  reads go on but THRESHOLD and WEIGHT writes wait in the same way. Software should
-  therefore not access the block while ``core_rst_n`` is held low, and a bus bridge with
-  a time-out must allow for the stall.
+* **THRESHOLD and WEIGHT writes wait while core_clk is stopped.** While ``core_clk`` is
+  stopped, such a write is acknowledged only if no update is in progress and no register
+  reset has come since the clock stopped, and the update it starts then waits for the
+  clock. Any other THRESHOLD or WEIGHT write waits until ``core_clk`` runs again, and the
+  requester holds the port until it is acknowledged. Reads and the other writes are
+  acknowledged as usual. Software should not write these registers while ``core_clk`` may
+  be stopped, and a bus bridge with a time-out must allow for the wait.
+* **A register reset with reg_clk stopped.** If ``reg_clk`` is stopped through a
+  register reset while ``core_clk`` runs, the core side can leave reset while the register
+  side still asks for a copy from before the reset. The core then takes the values from
+  before the reset, and blocks use them until ``reg_clk`` runs again and the register
+  side has sent the defaults. Both clocks should run while ``reg_rst_n`` is low.
 * **Typical-only SRAM timing.** The SRAM model has a typical view only. It is derated by
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.
 * **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus 3.1 mW
   from its Liberty (see Power), so power and IR results are estimates.
 * **Layer RC requirement open.** Both targets of the specification's layer RC
-  requirement are missed on the final layout. Only 64.0% of the routed nets over 20 um
+  requirement are missed on the 1.0 layout. Only 64.0% of the routed nets over 20 um
   have an estimated capacitance within 10% of extraction, against 90%, and 10 of the 500
   worst setup ends lie more than 20 ps from their extracted slack, the worst by 31.0 ps
   (run 032). Both stand as open items of sign-off with their figures and causes
   (Propus-BME plan, Layer RC), and they are why the block is not signed off. The stage
-  margin requirement holds (run 032). Sign-off times the block on extraction, so the
-  misses affect only how far the estimates before routing can be trusted.
+  margin requirement holds (run 032). The measurements of the ECO database are part of
+  run 0NN. Sign-off times the block on extraction, so the misses affect only how far the
+  estimates before routing can be trusted.
 * **Reset assertion crossing not verified.** The assertion of each reset reaches the
   synchronous resets at once through its synchronizer's clear. Sign-off's crossing check
   lists this path under the scheme "other", which it accepts on its written reason alone
   and does not verify. The reason is that a flop that samples the change may be unsettled
   for one cycle and takes its reset value at the next edge while the reset is held, and
   that every ready, valid and acknowledge port is held low by the synchronized reset
-  meanwhile, while release is synchronous. Nothing else checks it.
-* **Reset pins outside the views check.** ``make check-views`` leaves ``core_rst_n`` and
-  ``reg_rst_n`` out of its comparison (4 port checks in each func session and 8 in each
-  capture session), because the timing models cannot carry their constraints. The func
-  models read them optimistic and the capture models pessimistic (see Reset pins), and
-  nothing checks the models' reset arcs. The chip must time these pins by the
-  constraints in Reset pins or the SDC views.
-* **Reset-to-port paths in the test modes rest on the tester program.** In shift and
-  capture the paths from each reset pin through the bypass to ``fill_ready``,
-  ``initial_ready``, ``refined_valid``, ``config_ack`` and ``config_rdata`` are timed over
-  two test cycles. That is correct only while the tester changes a reset pin in a test
-  cycle in which it strobes none of these outputs (see Test). The plan gives the argument,
-  but it rests on the tester program, and no proof or testbench in the project checks it.
+  meanwhile, while release is synchronous. Nothing else checks it. The flop after the
+  register reset's synchronizer on ``core_clk`` samples the assertion too, and it alone
+  closes ``initial_ready``, gates ``initial_valid`` into the sequencer and resets the
+  core's copy. It has about one ``core_clk`` period, less its longest path, to settle
+  before its loads take its value, and no figure for its failure rate is computed.
+* **Reset-domain crossings rest on reasoning.** Sign-off's crossing checks look at clock
+  domains, not at reset domains. Within ``core_clk`` the core's copy of the thresholds
+  and weights is reset by the register reset and read by the compare unit, which is under
+  the core reset, and the two synchronized register resets meet in the handshake. Why
+  this is safe is argued in Propus-BME plan, Configuration handshake. A register reset
+  changes the copy only while ``initial_ready`` is low, a block in flight holds its own
+  weights, a core reset leaves the copy alone, and the handshake's release phases make
+  each side wait for the other's real level. Sign-off does not judge this argument.
+* **Reset pins outside the views check in func.** The read-back check of the views
+  leaves ``core_rst_n`` and ``reg_rst_n`` out of its comparison in func, where the models
+  cannot carry their constraints and read them optimistic (see Reset pins). In capture
+  the 1.1 models agree with the layout on every reset-pin check (run 0NN). The chip must
+  time these pins in func by the constraints in Reset pins or the SDC views.
 * **No fetch-order check.** The engine trusts the fetch unit's order and does not flag a
   band that breaks it.
