@@ -89,7 +89,7 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR
   -o $(ECO_LAYOUT_DIR)/eco.odb -o $(ECO_SYNTH_NETLIST)
 ECO_LINKED_STAGES := floorplan place cts
 
-.PHONY: eco-final eco-views eco-links eco-check-views eco-measure eco-scan-sim eco-reset-sim
+.PHONY: eco-final eco-views eco-links eco-check-views eco-measure eco-scan-sim eco-reset-sim eco-picture
 
 eco-links: $(ECO_LAYOUT_DIR)/eco.odb
 	@$(foreach stage,$(ECO_LINKED_STAGES),ln -sfn $(CURDIR)/$(ECO_BASE_DIR)/$(stage).odb $(ECO_LAYOUT_DIR)/$(stage).odb && ) true
@@ -111,3 +111,6 @@ eco-scan-sim:
 
 eco-reset-sim:
 	$(ECO_MAKE) reset-sim reset-sim-netlist
+
+eco-picture: eco-final
+	$(ECO_MAKE) $(ECO_LAYOUT_DIR)/final.png
