@@ -133,3 +133,4 @@ dict for {pin slack} $after {
     error [format "removal at %s is %.1f ps after the delay cells" $pin $slack]
   }
 }
+report_design_area
