@@ -761,7 +761,9 @@ Known limitations
   register reset while ``core_clk`` runs, the core side can leave reset while the register
   side still asks for a copy from before the reset. The core then takes the values from
   before the reset, and blocks use them until ``reg_clk`` runs again and the register
-  side has sent the defaults. Both clocks should run while ``reg_rst_n`` is low.
+  side has sent the defaults. If ``reg_clk`` restarts within about two ``core_clk`` cycles
+  of the core side leaving reset, that copy can take the held words while they change, so
+  blocks can use a mixed set until then. Both clocks should run while ``reg_rst_n`` is low.
 * **Typical-only SRAM timing.** The SRAM model has a typical view only. It is derated by
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.

@@ -689,14 +689,19 @@ shadow copy and a ``core_configured`` flag, and the register side sent a copy to
 configure it again, while a register reset sent the defaults by a copy. After a register
 reset ``config_ack`` waited for that copy, so with the core held in reset the register
 port hung, and the register side's one-edge delay of the held words was safe only while
-``core_clk`` ran at least four times as fast as ``reg_clk``. The ``core_configured`` flag,
-its synchronizer and the register side's copy-done flag are gone in release 1.1.
+``core_clk`` ran at least four times as fast as ``reg_clk``. The ``core_configured`` flag
+and its synchronizer are gone in release 1.1, and the register side's copy-done flag now
+holds back THRESHOLD and WEIGHT writes alone.
 
 Release 1.1 has two limitations of its own. After a register reset, THRESHOLD and WEIGHT
 writes wait for the defaults' round, so they wait while ``core_clk`` is stopped. Reads never
 wait. And while ``reg_clk`` is stopped through a register reset with ``core_clk``
 running, the core can copy the values from before the reset and keep them until
-``reg_clk`` runs again and the round has been made.
+``reg_clk`` runs again and the round has been made. If ``reg_clk`` restarts within about
+two ``core_clk`` cycles of the core side leaving reset, that copy can even take the held
+words while they change to the defaults, and no reset of the core side follows to clear
+it, so blocks can use a mixed set until the round's copy. RTL simulation cannot show this
+case.
 
 Test
 ====

@@ -56,16 +56,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=frame_order",
+      "+test=frame_order,fill_ahead",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=weights",
-      "+test=fill_ahead",
+      "+test=registers,weights,test_mode",
       "+test=alignments",
-      "+test=registers",
       "+test=fill_hold",
       "+test=random +seed=1",
-      "+test=random +seed=2 +reg_period_ns=0.613"
+      "+test=random +seed=2 +reg_period_ns=0.613",
+      "+test=reg_ratios",
+      "+test=clock_stops"
     ]
   },
   "spec": "doc/interface.rst",
