@@ -8,6 +8,8 @@ ECO_BASE := $(sort $(wildcard rtl/*.sv tb/* model/*.sv constraints/*.sdc tests/r
 ECO_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_SDC := $(ECO_SRC)/constraints/propus_bme.implementation.sdc
 ECO_DONE := $(ECO_DIR)/src.done
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 .PHONY: eco-src
 
