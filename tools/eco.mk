@@ -1,8 +1,7 @@
 # Synthesis and equivalence of the patched RTL of release 1.1, included by flow/eco.mk's users.
 # Synthesis runs in the patched copy, so the script reads the patched constraints.
 
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+# ECO_SYNTH_DIR and ECO_SYNTH_NETLIST come from flow/eco.mk, whose stage rules need them first
 ECO_SYNTH_INPUTS = $(ECO_RTL) $(wildcard $(ECO_SRC)/constraints/*.sdc) tools/synth.tcl $(TECH_DIR)/libraries.tcl $(TECH_DIR)/cells.tcl
 
 .PHONY: eco-synth eco-equivalence
