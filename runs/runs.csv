@@ -38,3 +38,5 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 038,2026-12-20,93c33c4,eco-signoff,24.1,0.0,-7.3,0,not run,not read,"delay cells ahead of the clears on placement estimates: removal passes at SS, 7 ps short at TT and FF; routing check killed for memory"
 039,2026-12-20,871df4e,eco-signoff,24.1,0.0,3.7,0,not run,not read,"clears stage after the route on its extraction: slack and frozen pass; 160 cells added, 58 removed, 0 moved, 328 nets routed again"
 040,2026-12-20,f1d924a,eco-signoff,24.1,0.0,2.8,0,not run,24681,"handshake round after every register reset (R38): read data cones copied; equivalence, rtl, slack, routing, power and drop pass; frozen list and goals still at run 039's counts"
+041,2026-12-20,dbcdeb1,signoff,24.1,0.0,7.3,0,0,24672,"whole sign-off of the 1.0 configuration on the 1.0 database rebuilt on a new machine: SIGNOFF PASS, 29 checks, every recorded figure as in run 033"
+042,2026-12-20,a29f9fd,eco-signoff,24.1,0.0,2.8,0,0,24681,"whole sign-off of the 1.1 ECO with --record: SIGNOFF PASS, 29 checks; 350 cells added, 242 removed, none moved; scan, reset and views pass; measurements miss requirement 7 (63.5%, 10 ends over 20 ps, worst 31.4); stage margins hold"

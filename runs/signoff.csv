@@ -15,3 +15,18 @@ propus_bme,setup_slack_ns,0.024104
 propus_bme,synth_cells,46583
 propus_bme,timed_endpoints,92758
 propus_bme,wire_length_um,602837
+propus_bme_eco,bench_cycles_per_block,96
+propus_bme_eco,bench_latency_cycles,109
+propus_bme_eco,cell_area_um2,8977.81
+propus_bme_eco,core_area_um2,47812
+propus_bme_eco,die_area_um2,50191.9
+propus_bme_eco,excepted_endpoints,26238
+propus_bme_eco,exceptions,14
+propus_bme_eco,hold_slack_ns,0.002805
+propus_bme_eco,max_delays_ns,10.909
+propus_bme_eco,period_ns,0.909
+propus_bme_eco,power_mw,116.366
+propus_bme_eco,setup_slack_ns,0.02412
+propus_bme_eco,synth_cells,46575
+propus_bme_eco,timed_endpoints,92759
+propus_bme_eco,wire_length_um,613896

@@ -7,74 +7,111 @@ returns the location with the lowest weighted sum of bilateral absolute differen
 block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAMs in a
 4:1 strip.
 
-![Routed layout of propus_bme](runs/032-final-layout.png)
+![Routed layout of release 1.1](runs/042-eco-layout.png)
 
-**Status: not signed off.** The sign-off command passes every check on the final layout
-in func, shift and capture at SS, TT and FF (run 033), `make signoff` rebuilds the same
-layout from a clean clone (run 034), and the command's release check passes (run 035). The project's own targets of requirement 7,
-the layer RC correlation, are still missed after five attempts (the kit's table in run
-018, a fitted table and a refit in run 021, the scan enable spines in run 029, and a refit
-to the three-mode layout in run 030). They stand in `signoff/pending` with their figures and causes.
-Requirement 8 holds. Test is launch-on-capture, so `scan_en` is a tester-rate signal
-timed in capture, and the scan enable tree has no at-speed spines any more (run 030).
+**Status: release 1.1, not signed off.** Release 1.1 is a functional ECO on the routed
+database of release 1.0. It changes how the ports close on reset, so that no path runs from
+a reset pin to an output port in any mode, and it resets the core side of the configuration
+with the register reset instead of the core reset, so that the register port never waits on
+a core reset and no clock-ratio rule is left. The sign-off command passes every check of
+the ECO's configuration in func, shift and capture at SS, TT and FF (run 042), and of
+1.0's (run 041).
+The project's own targets of requirement 7, the layer RC correlation, are still missed, as
+in 1.0, and stand in `signoff/pending` with their figures and causes. Requirement 8 holds.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the layout of run 032. Run records are
-in `runs/`.
+Figures come from the runs named beside them, on the ECO's final layout unless the row says
+1.0. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 106 cycles per block | 96 | 033, bench workload run |
-| Latency without backpressure | at most 109 cycles | 109 | 033, bench workload run |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.1 ps | 033 |
-| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +7.3 ps | 033 |
-| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +4,135.8 ps shift, +3,342.9 ps capture | 033 |
-| scan_en into the register side's SE pins, capture | setup and hold ≥ 0 | +3,655.8 ps at SS, +22.7 ps at FF | 033 |
-| Register port | 5 ns on reg_clk | met | 033 |
-| SLVT share | at most 35% of instances | 4.2% | 032 (`make measure`) |
-| Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 032 (`make measure`) |
-| Die area | at most 50,200 um² | 50,191.9 um² | 033 |
-| Static drop per rail, SRAMs at 5 mW | at most 3% | 1.76% (VDD), 2.26% (VSS) | 033 |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 033 |
-| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 64.0% | 032 |
-| 500 worst setup ends, estimated against extracted | within 20 ps | 10 ends over, worst 31.0 ps | 032 |
-| Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 032 |
-| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 033 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 99.3%, 100%, 100% | 033 |
-| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,583 synthesized, 54,466 placed | 033 |
-| Power, workload run | about 100 mW planned | 116.4 mW, 81.3 mW of it SRAM (estimate) | 033 |
-| Hand-off views read back | pins, sides and port timing within 1 ps | pass, reset pins not compared | 032 (`make check-views`) |
+| Throughput | at most 106 cycles per block | 96 | 042, bench workload run |
+| Latency without backpressure | at most 109 cycles | 109 | 042, bench workload run |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.1 ps | 042 |
+| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +2.8 ps (1.0: +7.3 ps) | 042 |
+| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +3,686.7 ps shift, +3,330.4 ps capture | 042 |
+| Reset pins in shift and capture, with the synchronizers' recovery and removal | slack ≥ 0, no multicycle path | met; no multicycle path left (1.0: three groups) | 042 |
+| Register port | 5 ns on reg_clk | met | 042 |
+| SLVT share | at most 35% of instances | 4.2% | 042 (`make eco-measure`) |
+| Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 042 (`make eco-measure`) |
+| Die area | at most 50,200 um² | 50,191.9 um² | 042 |
+| Static drop per rail, SRAMs at 5 mW | at most 3% | 1.76% (VDD), 2.26% (VSS) | 042 |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 042 |
+| ECO change | no 1.0 cell moved; goals of the configuration | 0 moved or resized, 350 added, 242 removed, 966 nets routed again | 042 |
+| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 63.5% | 042 (`make eco-measure`) |
+| 500 worst setup ends, estimated against extracted | within 20 ps | 10 ends over, worst 31.4 ps | 042 (`make eco-measure`) |
+| Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 042 (`make eco-measure`) |
+| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 042 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 100% | 042 |
+| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,575 synthesized, 54,574 placed | 042 |
+| Power, workload run | about 100 mW planned | 116.4 mW, 81.3 mW of it SRAM (estimate) | 042 |
+| Hand-off views read back | pins, sides and port timing within 1 ps | pass, reset pins compared in capture only | 042 (`make eco-check-views`) |
 
 The SRAM share of the power is the 5 mW that the specification gives each of the ten
 SRAMs, and 31.3 mW that the SRAM's Liberty gives for its pins, almost all of it the
 internal power of the clock pin, which toggles every cycle. Both parts are estimates,
 because the SRAM model carries no characterized power, and so are the drop figures.
 
+## Release 1.1
+
+Release 1.1 is the commit that first carries this section. Its hash is named here once a
+clean clone of it has been built and checked by `make signoff` and by `signoff run
+signoff/propus_bme_eco.toml --release`.
+
+What changed from 1.0, and why (Propus-BME plan, Release 1.1 ECO, and Propus-BME interface,
+Resets):
+
+- In 1.0 each reset pin reached the ready, valid and acknowledge ports and the read data in
+  shift and capture through the reset bypass and the port gates, and those paths were given
+  two test cycles on a tester rule that no proof or testbench covered. The gates now take
+  the synchronizer stage or `test_mode`, so every output is its flop in the test modes, the
+  four multicycle lines and the test-mode false paths on the synchronizers are gone, and the
+  synchronizers' recovery and removal are timed there. Delay cells ahead of the clears give
+  removal its margin.
+- In 1.0 the core reset reset the core side of the configuration, so with the core held in
+  reset a register access after a register reset hung, and a register reset needed
+  `core_clk` at four times `reg_clk`. The core side now takes the register reset through a
+  synchronizer of its own on `core_clk` and a hold flop, which also gates `initial_ready` and
+  `initial_valid` into the sequencer, and after every register reset the handshake makes one
+  round before THRESHOLD and WEIGHT writes are taken. Reads never wait.
+- STATUS core_configured always reads 1, and update_pending is 0 after a register reset.
+
+The change is the patch in `eco/`, which `make` applies to a copy of the sources, and the
+ECO stage in `flow/eco`, which edits the routed 1.0 database with every 1.0 cell held in
+place: it copies the changed cones from the synthesized patched RTL, adds the new
+synchronizer, moves the reset of the configuration's core side, sweeps the dead gates,
+repairs and routes only the touched nets and puts the fill back. Its sign-off configuration,
+`signoff/propus_bme_eco.toml`, keeps the 1.0 layout's ports, pins, outline, placement and
+clock tree frozen, bounds the cells added and removed and the nets routed again, and proves
+the ECO netlist equal to the patched RTL. No equivalence with the 1.0 netlist is claimed,
+because the register port's function changes.
+
+- Signed off by the sign-off command, for both configurations: function, logic, timing in
+  func, shift and capture at SS, TT and FF, layout, DRC and LVS, goals and record (runs 041
+  and 042).
+- Project checks on the ECO that pass: scan shift through every chain, four-state reset on
+  the patched RTL and the ECO netlist, utilization, threshold share, clock arrivals, stage
+  margins, and the views' read-back check.
+- Open: requirement 7, both parts (`signoff/pending`), so `make signoff` ends with one
+  failed check, the measurements, and the block is released without being signed off.
+- Known limits, each with its reason in `doc/integration.rst`: THRESHOLD and WEIGHT writes
+  wait while `core_clk` is stopped, a register reset with `reg_clk` stopped can leave the core
+  with the values from before it until `reg_clk` runs, typical-only SRAM timing and
+  estimated SRAM power, the reset-assertion crossing that sign-off takes on its stated
+  reason, the reset-domain crossings that rest on the plan's reasoning, and the reset pins
+  that the views' check leaves out in func.
+
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`, on the commit that first carries this section. A clean clone
-of it, built and checked by `make signoff` and by `signoff run --release`, gives the
-figures of the table above (run 036, recorded after the tag). The
-same runs on commit 74a4373, whose flow inputs are the same, rebuilt the layout byte for
-byte (run 034), and the release check passed with nothing listed as open (run 035).
-
-- Signed off by the sign-off command: function, logic, timing in func, shift and capture
-  at SS, TT and FF, layout, DRC and LVS, goals and record (runs 033 and 034), and the
-  release check (runs 035 and 036).
-- Project checks that pass: scan shift through every chain, four-state reset on RTL and
-  netlist, utilization, threshold share, clock arrivals, stage margins, and the views'
-  read-back check.
-- Open: requirement 7, both parts (`signoff/pending`). Its rows carry the project's own
-  keys, which the sign-off command does not judge, so `make signoff` ends with
-  `4 passed, 1 failed` on the measurements, and the block is released without being
-  signed off.
-- Known limits, each with its reason in `doc/integration.rst`: the clock ratio that the
-  register-reset case of the configuration handshake relies on, the register port stall
-  while the core is held in reset, typical-only SRAM timing and estimated SRAM power, the
-  reset-assertion crossing that sign-off takes on its stated reason, the reset pins that
-  the views' check leaves out, and the tester rule behind the two-cycle reset-to-port
-  paths of the test modes, which no proof or testbench of the project covers.
+Release 1.0 is commit 0939838. The tag `v1.0` named in earlier versions of this file is not
+part of the delivered repository, so the release is named by its commit. A clean clone of
+it, built and checked by `make signoff` and by `signoff run --release`, gave SIGNOFF PASS
+with 29 checks and nothing open (run 036). Its RTL, testbench, model, constraints and flow
+scripts stay as they were, so `make` still rebuilds its database byte for byte as the
+ECO's start, and its configuration `signoff/propus_bme.toml` still passes (run 041). Its
+constraints keep the two-cycle reset paths of the test modes, which rest on the tester rule
+that release 1.1 removes, so release 1.0 is not to be used for test programs.
 
 ## RTL freeze
 
@@ -90,19 +127,23 @@ change needs a reason from a report, a review or a failing test.
 
 The test command is `make ci`. It checks that every tool is installed, holds the
 technology lists to the kit, runs the sign-off command's lock, design, bench, mutant and
-coverage checks, builds the flow through placement, proves the placed netlist equal to
-the RTL, runs the scan shift and four-state reset simulations, the early sign-off run in
-all three modes and the floorplan check, and ends with a line `N passed, N failed`. It
-takes about 6 minutes on a clean clone. `.ci/run` installs what it needs and calls it.
+coverage checks on release 1.0 and, after applying the patch, the design, bench, mutant and
+coverage checks on release 1.1, proves the synthesized patched netlist equal to the patched
+RTL, builds the 1.0 flow through placement, proves the placed netlist equal to the RTL, runs
+the scan shift and four-state reset simulations, the early sign-off run in all three modes
+and the floorplan check, and ends with a line `N passed, N failed`. It takes about
+about 10 minutes on a clean clone. `.ci/run` installs what it needs and calls it.
 
 | Command | What it does |
 |---|---|
-| `make` | synthesis to GDS and the hand-off views in `build/views` |
-| `make signoff` | the whole sign-off run, then scan, reset, measurements and the views' check, with one verdict line |
-| `make measure` | utilization, threshold mix, clock arrivals, and the correlation data of requirements 7 and 8 |
+| `make` | the 1.0 layout, the ECO of release 1.1 on it, and the hand-off views of 1.1 in `build/views` |
+| `make signoff` | whole sign-off runs of both configurations, then scan, reset, measurements and the views' check on the ECO, with one verdict line |
+| `make eco-src`, `make eco-synth`, `make eco-equivalence` | the patched sources in `build/eco/src`, their synthesis, and its proof against the patched RTL |
+| `make eco-route`, `make eco-final` | the ECO stages on the 1.0 database, and its final database and GDS in `build/eco/layout` |
+| `make eco-measure`, `make eco-check-views`, `make eco-scan-sim`, `make eco-reset-sim` | the project's own checks on the ECO |
 | `make correlation-commit` | copies the correlation data into `runs/correlation` |
-| `make check-views`, `make check-views-faults` | reads the views back against the final layout, and damages copies to see it fail |
-| `make bench`, `make bench-verilator` | the testbench's twelve runs in either simulator |
+| `make check-views-faults` | damages copies of the views to see their check fail |
+| `make bench`, `make bench-verilator` | the 1.0 testbench's twelve runs in either simulator; the 1.1 runs are those of `eco/design.json`, which `signoff run signoff/propus_bme_eco.toml --only bench` runs |
 
 The project needs the machine's `signoff` command (the project's sign-off), the four
 team tools for synthesis, layout, simulation and equivalence (versions and the step each
@@ -111,11 +152,12 @@ result and is rebuilt from committed files.
 
 ## Documents
 
-- `doc/plan.rst`: the specification with its floorplan, clocking, test modes and the flow
-  library.
+- `doc/plan.rst`: the specification with its floorplan, clocking, test modes, the flow
+  library and the release 1.1 ECO.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/integration.rst`: the views, pins, timing per mode, test protocol, power and known
   limits for chip integration.
-- `doc/design_review.rst`: the plan reviews and what covers each finding.
+- `doc/design_review.rst`: the plan reviews, the review of release 1.1, and what covers each
+  finding.
 - `runs/`: the run table, a record of each run that decided something, and the
   correlation data in `runs/correlation`.
