@@ -307,7 +307,7 @@ changes the result. Distinct band content makes that likely, not certain.
        flop, which takes the pin as a synchronous reset, so no path runs from a reset pin
        to a port in any mode.
      - Sign-off slack of the 1.1 configuration in shift and capture with no multicycle or
-       test-mode false path on the reset pins, and its exceptions check (run 0RR). Bench run
+       test-mode false path on the reset pins, and its exceptions check (run 042). Bench run
        ``registers,weights,test_mode`` shows each output following its flop in test mode,
        and the reset test of 1.1 allows a port to stay high only up to the first edge of
        its clock there.
@@ -318,7 +318,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - Serious
      - The only equivalence claim is the final ECO netlist against the patched RTL.
      - Sign-off equivalence and RTL checks of the 1.1 configuration, whose files.synth is
-       the patched netlist (run 0RR).
+       the patched netlist (run 042).
    * - R27
      - Bring-up with ``reg_rst_n`` released and ``core_rst_n`` held: the first THRESHOLD
        write waited for a core copy that a core in reset never takes, and the port hung.
@@ -344,7 +344,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - Moderate
      - Every 1.0 cell is locked and don't-touch through the ECO, and only new cells are
        placed, beside their loads.
-     - The frozen placement check and the goal of no cell moved or resized (run 0RR).
+     - The frozen placement check and the goal of no cell moved or resized (run 042).
    * - R30
      - During a register reset the sequencer took a vector that the port never offered,
        because its acceptance used the ``initial_ready`` flop and not the gated port. One
@@ -374,7 +374,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - The core side takes the register reset from a flop after its synchronizer, which
        also drives the ``initial_ready`` gate and the sequencer's gate, so all of them see
        it at one edge.
-     - The flop's paths are timed in func by sign-off (run 0RR). Bench run ``reg_reset``
+     - The flop's paths are timed in func by sign-off (run 042). Bench run ``reg_reset``
        takes a block at the first edge after the pin falls and checks that it uses the
        values from before the reset. RTL simulation has no such race, so no bench run can
        show the fault itself.
@@ -394,7 +394,7 @@ changes the result. Distinct band content makes that likely, not certain.
        period.
      - Minor
      - It gets one ``core_clk`` period there.
-     - Sign-off constrained and slack checks of the 1.1 configuration (run 0RR).
+     - Sign-off constrained and slack checks of the 1.1 configuration (run 042).
    * - R36
      - Wording that a testbench could not check: an exception that applied to one port only,
        the registers' return to the defaults "from the first ``core_clk`` edge", the test-mode
@@ -409,7 +409,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - Moderate
      - A stage of the ECO puts delay cells ahead of each clear that misses 10 ps of removal
        on the routed extraction, and routes them.
-     - Sign-off slack in shift and capture at SS, TT and FF (runs 037, 038 and 0RR).
+     - Sign-off slack in shift and capture at SS, TT and FF (runs 037, 038 and 042).
    * - R38
      - With the fixes of R31, a register reset with ``core_clk`` at a quarter of
        ``reg_clk`` let the register side leave reset before the core side had taken its

@@ -18,7 +18,8 @@ the register reset reaches the core side of the configuration. It is made as a f
 ECO on the 1.0 layout of run 032, and the final layout is the ECO database. The ECO adds
 its cells on free sites and routes again only the nets it touches, so the outline, the
 pins, the supply grid, the clock tree and the place of every 1.0 cell stay as they were.
-The sign-off of the final layout in func, shift and capture at SS, TT and FF is run 0NN.
+The sign-off of the final layout in func, shift and capture at SS, TT and FF passes every
+check (run 042).
 The block is still not signed off, because both targets of the specification's layer RC
 requirement are missed (see Known limitations).
 
@@ -112,7 +113,7 @@ The read-back check (``make check-views``) reads the LEF, the timing models and 
 netlist as the macro of a one-instance top, and compares its pins, sides, obstructions
 and the slack through every port in func and capture at each corner with the layout timed
 from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the ECO database
-(run 0NN). On the 1.0 layout it passed, the largest difference being 0.57 ps
+(run 042). On the 1.0 layout it passed, the largest difference being 0.57 ps
 (``initial_ready``, ``core_clk`` hold, func at SS, run 032). In func the check leaves
 ``core_rst_n`` and ``reg_rst_n`` out and names them in its output, because the timing
 models cannot carry their constraints there, and the chip must time them by the
@@ -678,7 +679,7 @@ Power
 
 The testbench's sustained workload gives the activity, and sign-off reads the block's
 power from it at TT in func. On the 1.0 layout that is 116.4 mW over a workload of
-2,995 ns (run 033).
+2,995 ns (run 033), and on the ECO database it is again 116.4 mW (run 042).
 
 .. list-table:: Power of the workload on the 1.0 layout (run 033)
    :header-rows: 1
@@ -735,8 +736,8 @@ IR drop
 The specification allows 3% static drop per rail. Sign-off computes the drop at the
 workload's power, so each SRAM draws its estimated 8.1 mW in it. On the 1.0 layout it
 reads 1.76% (12.3 mV) on VDD and 2.26% (15.8 mV) on VSS, both worst in the top row of the
-center channel, at x = 225.2 and 223.6 um (run 033). Sign-off takes its percentages of
-0.7 V, so its 3% is 21 mV.
+center channel, at x = 225.2 and 223.6 um (run 033). The ECO database reads the same,
+at the same places (run 042). Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
 
 The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
 drop of the top's grid to those straps adds to the block's, so the two levels must share
@@ -775,9 +776,10 @@ Known limitations
   worst setup ends lie more than 20 ps from their extracted slack, the worst by 31.0 ps
   (run 032). Both stand as open items of sign-off with their figures and causes
   (Propus-BME plan, Layer RC), and they are why the block is not signed off. The stage
-  margin requirement holds (run 032). The measurements of the ECO database are part of
-  run 0NN. Sign-off times the block on extraction, so the misses affect only how far the
-  estimates before routing can be trusted.
+  margin requirement holds (run 032). On the ECO database the figures are 63.5% and 10
+  ends, the worst by 31.4 ps, and the stage margins hold (run 042). Sign-off times the
+  block on extraction, so the misses affect only how far the estimates before routing can
+  be trusted.
 * **Reset assertion crossing not verified.** The assertion of each reset reaches the
   synchronous resets at once through its synchronizer's clear. Sign-off's crossing check
   lists this path under the scheme "other", which it accepts on its written reason alone
@@ -800,7 +802,7 @@ Known limitations
 * **Reset pins outside the views check in func.** The read-back check of the views
   leaves ``core_rst_n`` and ``reg_rst_n`` out of its comparison in func, where the models
   cannot carry their constraints and read them optimistic (see Reset pins). In capture
-  the 1.1 models agree with the layout on every reset-pin check (run 0NN). The chip must
+  the 1.1 models agree with the layout on every reset-pin check (run 042). The chip must
   time these pins in func by the constraints in Reset pins or the SDC views.
 * **No fetch-order check.** The engine trusts the fetch unit's order and does not flag a
   band that breaks it.
