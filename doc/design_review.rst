@@ -388,7 +388,9 @@ changes the result. Distinct band content makes that likely, not certain.
        an update took about 30.
      - Minor
      - The specification gives the time in both clocks.
-     - Bench run ``reg_ratios`` measures updates at 1:4.
+     - Bench run ``reg_ratios`` checks every acknowledge at 2:1, 1:1 and 1:4 against its
+       own model of the handshake, and the first THRESHOLD write after a register reset
+       there at Rr + 13, Rr + 15 or 16, and Rr + 34 to 38.
    * - R35
      - In func ``reg_rst_n`` into the new synchronizer was bounded only by one ``reg_clk``
        period.
