@@ -132,7 +132,7 @@ coverage checks on release 1.1, proves the synthesized patched netlist equal to 
 RTL, builds the 1.0 flow through placement, proves the placed netlist equal to the RTL, runs
 the scan shift and four-state reset simulations, the early sign-off run in all three modes
 and the floorplan check, and ends with a line `N passed, N failed`. It takes about
-about 10 minutes on a clean clone. `.ci/run` installs what it needs and calls it.
+about 12 minutes on a clean clone. `.ci/run` installs what it needs and calls it.
 
 | Command | What it does |
 |---|---|
