@@ -3,7 +3,8 @@
 =====================================
 
 Run 036 repeats runs 034 and 035 on commit 0939838, which carries the README's release
-section and is tagged ``v1.0``. A fresh clone was built and checked by ``make signoff``
+section (release 1.0, named by this hash; the tag ``v1.0`` made then does not travel with
+the branch). A fresh clone was built and checked by ``make signoff``
 (15 minutes 55 seconds), and ``signoff run signoff/propus_bme.toml --release`` ran on the
 same build (13 minutes 10 seconds)::
 

@@ -33,10 +33,12 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 033,2026-12-20,59db3bc,signoff,24.1,0.0,7.3,0,0,24672,"whole sign-off of run 032's layout with --record: SIGNOFF PASS, 27 checks; lock had no locked folder beside the scratch checkout; power 116.4 mW, drop 2.26%"
 034,2026-12-20,74a4373,signoff,24.1,0.0,7.3,0,0,24672,"make signoff from a clean clone: the same netlist and final DEF byte for byte; SIGNOFF PASS, 29 checks with lock and record; scan, reset and views pass; measurements fail on requirement 7 (64.0%, 10 ends over 20 ps)"
 035,2026-12-20,74a4373,release,24.1,0.0,7.3,0,0,24672,"signoff run --release on run 034's build: SIGNOFF PASS, 29 checks, nothing listed as open; the requirement 7 rows are the project's own"
-036,2026-12-20,0939838,release,24.1,0.0,7.3,0,0,24672,"release 1.0: make signoff from a clean clone and signoff run --release on commit 0939838 (tag v1.0): SIGNOFF PASS both, nothing open; final DEF as run 032; measurements fail on requirement 7 alone"
+036,2026-12-20,0939838,release,24.1,0.0,7.3,0,0,24672,"release 1.0: make signoff from a clean clone and signoff run --release on commit 0939838 (release 1.0, named by its hash): SIGNOFF PASS both, nothing open; final DEF as run 032; measurements fail on requirement 7 alone"
 037,2026-12-20,9fecf05,eco-signoff,24.1,0.0,-26.2,0,not run,not read,"first sign-off of the 1.1 ECO without function and decks: equivalence with the patched netlist and crossings pass; removal of the synchronizer clears 26 ps short in shift and capture (R37); frozen lists no removed cell yet"
 038,2026-12-20,93c33c4,eco-signoff,24.1,0.0,-7.3,0,not run,not read,"delay cells ahead of the clears on placement estimates: removal passes at SS, 7 ps short at TT and FF; routing check killed for memory"
 039,2026-12-20,871df4e,eco-signoff,24.1,0.0,3.7,0,not run,not read,"clears stage after the route on its extraction: slack and frozen pass; 160 cells added, 58 removed, 0 moved, 328 nets routed again"
 040,2026-12-20,f1d924a,eco-signoff,24.1,0.0,2.8,0,not run,24681,"handshake round after every register reset (R38): read data cones copied; equivalence, rtl, slack, routing, power and drop pass; frozen list and goals still at run 039's counts"
 041,2026-12-20,dbcdeb1,signoff,24.1,0.0,7.3,0,0,24672,"whole sign-off of the 1.0 configuration on the 1.0 database rebuilt on a new machine: SIGNOFF PASS, 29 checks, every recorded figure as in run 033"
 042,2026-12-20,a29f9fd,eco-signoff,24.1,0.0,2.8,0,0,24681,"whole sign-off of the 1.1 ECO with --record: SIGNOFF PASS, 29 checks; 350 cells added, 242 removed, none moved; scan, reset and views pass; measurements miss requirement 7 (63.5%, 10 ends over 20 ps, worst 31.4); stage margins hold"
+043,2026-12-20,619215e,signoff,24.1,0.0,2.8,0,0,24681,"release 1.1: make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 checks) and 1.1 (30 checks, record included); both final DEFs byte for byte as in the working tree; scan, reset and views pass; measurements fail on requirement 7 alone"
+044,2026-12-20,619215e,release,24.1,0.0,2.8,0,0,24681,"release 1.1: signoff run --release on the ECO configuration of run 043's build: SIGNOFF PASS, 30 checks, nothing open; the requirement 7 rows are the project's own"

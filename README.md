@@ -55,9 +55,11 @@ because the SRAM model carries no characterized power, and so are the drop figur
 
 ## Release 1.1
 
-Release 1.1 is the commit that first carries this section. Its hash is named here once a
-clean clone of it has been built and checked by `make signoff` and by `signoff run
-signoff/propus_bme_eco.toml --release`.
+Release 1.1 is commit 619215e. A clean clone of it, built and checked by `make signoff`,
+gave SIGNOFF PASS for both configurations and the figures above, with both final DEFs byte
+for byte those of run 042 (run 043), and `signoff run signoff/propus_bme_eco.toml
+--release` on that build passed with nothing listed as open (run 044). Both runs are
+recorded after the release commit.
 
 What changed from 1.0, and why (Propus-BME plan, Release 1.1 ECO, and Propus-BME interface,
 Resets):
@@ -88,8 +90,8 @@ the ECO netlist equal to the patched RTL. No equivalence with the 1.0 netlist is
 because the register port's function changes.
 
 - Signed off by the sign-off command, for both configurations: function, logic, timing in
-  func, shift and capture at SS, TT and FF, layout, DRC and LVS, goals and record (runs 041
-  and 042).
+  func, shift and capture at SS, TT and FF, layout, DRC and LVS, goals and record (runs 041,
+  042 and 043), and the release check of the ECO configuration (run 044).
 - Project checks on the ECO that pass: scan shift through every chain, four-state reset on
   the patched RTL and the ECO netlist, utilization, threshold share, clock arrivals, stage
   margins, and the views' read-back check.
