@@ -4,7 +4,7 @@
 
 Run 044 is ``signoff run signoff/propus_bme_eco.toml --release`` on the build of run 043, a
 clean clone of commit 619215e. It passed every check and listed nothing as open, so the
-release bars of the command hold for the ECO configuration (26 minutes 36 seconds)::
+release bars of the command hold for the ECO configuration (24 minutes 6 seconds)::
 
   SIGNOFF PASS propus_bme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
