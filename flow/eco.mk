@@ -3,7 +3,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/release-1.1-*.patch))
 ECO_BASE := $(sort $(wildcard rtl/*.sv tb/* model/*.sv constraints/*.sdc tests/reset/*))
 ECO_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 ECO_SDC := $(ECO_SRC)/constraints/propus_bme.implementation.sdc
@@ -83,7 +83,7 @@ $(ECO_LAYOUT_DIR)/eco.odb: $(ECO_LAYOUT_DIR)/clears.stamp
 # and the patched netlist are taken as they are there. The ECO's folder links the 1.0 stages
 # before routing, which the measurements of the stage margins compare with.
 ECO_CONFIG := signoff/propus_bme_eco.toml
-ECO_VIEWS_DIR := $(BUILD)/views
+ECO_VIEWS_DIR := $(BUILD)/views-1.1
 ECO_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL='$(ECO_RTL)' \
   MEASURE_DIR=$(ECO_DIR)/measure MEASURE_ROUTED_STAGE=eco TESTS_DIR=$(ECO_DIR)/tests \
