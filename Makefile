@@ -62,22 +62,24 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
-# The hand-off views are release 1.1's, in build/views. Release 1.0's own go beside them.
+# The hand-off views are release 1.2's, in build/views. Those of releases 1.0 and 1.1 go beside them.
 VIEWS_DIR ?= $(BUILD)/views-1.0
 
-# A run of the 1.0 rules on the ECO's folder leaves the ECO's own rules out
+# A run of the 1.0 rules on an ECO's folder leaves the ECOs' own rules out
 ifeq ($(ECO_FOLDER),)
 include flow/eco.mk
 include tools/eco.mk
+include flow/power.mk
+include tools/power.mk
 endif
 -include flow/route.mk
 -include flow/measure.mk
 -include tools/bench.mk
 -include tools/tests.mk
 
-# The hand-off views come from the ECO database of release 1.1, and the 1.0 layout it starts
-# from stays buildable for its own sign-off.
-all: $(LAYOUT_DIR)/final.gds eco-views
+# The hand-off views come from the ECO database of release 1.2. The 1.0 layout and the 1.1 ECO
+# database that it starts from stay buildable for their own sign-off.
+all: $(LAYOUT_DIR)/final.gds eco-views power-views
 
 # Constraints and taps before routing, on the latest placed or synthesized design
 EARLY_INPUT ?= $(SYNTH_NETLIST)
