@@ -1,4 +1,5 @@
-# Testbench runs: `make bench` in Poppy, `make bench-verilator` in Verilator.
+# Testbench runs: `make bench` in Poppy, `make bench-verilator` in Verilator, and the same for
+# release 1.2's patched copy with `make power-bench` and `make power-bench-verilator`.
 # Every run gets the functional core_clk period last, as sign-off appends it.
 
 BENCH_DIR := $(or $(BUILD),build)/bench
@@ -23,13 +24,19 @@ BENCH_ARGS_fill_hold := +test=fill_hold
 BENCH_ARGS_random_1 := +test=random +seed=1
 BENCH_ARGS_random_2 := +test=random +seed=2 +reg_period_ns=0.613
 
+# Tests that the testbench of release 1.1 adds
+BENCH_ARGS_reg_ratios := +test=reg_ratios
+BENCH_ARGS_clock_stops := +test=clock_stops
+BENCH_ARGS_test_mode := +test=test_mode
+
 # The file list names the kit's cell models through $FLOW_HOME.
 BENCH_FLOW_CHECK := test -d "$$FLOW_HOME/platforms/asap7" || { echo "FLOW_HOME must hold the ASAP7 platform"; exit 1; }
 
-# A run passes when its last line is BENCH PASS. Verilator's own closing lines start
-# with "- " and are skipped. The log stays for every run, and a stamp marks a pass.
+# A run passes when its last line is BENCH PASS. The simulators' own closing lines start
+# with "- " (Verilator) or "poppy: " and are skipped. The log stays for every run, and a
+# stamp marks a pass.
 define bench_verdict
-grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' || { echo "$(notdir $(basename $(1))): $$(grep -v '^- ' $(1) | tail -n 1)"; exit 1; }
+grep -v '^- \|^poppy: ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' || { echo "$(notdir $(basename $(1))): $$(grep -v '^- \|^poppy: ' $(1) | tail -n 1)"; exit 1; }
 endef
 
 .PHONY: bench bench-verilator
@@ -65,3 +72,19 @@ $(BENCH_DIR)/verilator/%.pass: $(BENCH_BINARY)
 	$(BENCH_BINARY) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) > $(basename $@).log 2>&1 || true
 	@$(call bench_verdict,$(basename $@).log)
 	@touch $@
+
+# Release 1.2's testbench in its patched copy, each test of eco/design-1.2.json in a run of its
+# own
+ifneq ($(POWER_SRC),)
+POWER_BENCH_RUNS := $(BENCH_RUNS) reg_ratios clock_stops test_mode
+POWER_BENCH_MAKE = $(MAKE) --no-print-directory -C $(POWER_SRC) -f $(CURDIR)/tools/bench.mk BUILD=$(CURDIR)/$(POWER_DIR) \
+  BENCH_RUNS='$(POWER_BENCH_RUNS)'
+
+.PHONY: power-bench power-bench-verilator
+
+power-bench: $(POWER_DONE)
+	$(POWER_BENCH_MAKE) bench
+
+power-bench-verilator: $(POWER_DONE)
+	$(POWER_BENCH_MAKE) bench-verilator
+endif
