@@ -5,6 +5,7 @@
     "build/power/src/rtl/bme_sync.sv",
     "build/power/src/rtl/bme_reset_sync.sv",
     "build/power/src/rtl/bme_clock_gate.sv",
+    "build/power/src/rtl/bme_sram_clock_gate.sv",
     "build/power/src/rtl/bme_sram.sv",
     "build/power/src/rtl/bme_bank.sv",
     "build/power/src/rtl/bme_fill.sv",
