@@ -84,6 +84,7 @@ close $file
 set file [open $layout_dir/reports/eco.nets.txt w]
 puts $file [join $rerouted \n]
 close $file
+write_chain_report $layout_dir/reports/scan_chains.rpt
 save_stage eco
 
 # Extracted timing, one corner at a time
