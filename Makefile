@@ -92,9 +92,9 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/scripts/netlist.tcl
 	LAYOUT_STAGE=$* $(LAYOUT_RUN) flow/scripts/netlist.tcl > $(LAYOUT_DIR)/logs/netlist.$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/netlist.$*.log; exit 1; }
 
-# Landing checks: the function checks of 1.0 and of the ECO's patched design, the flow through
-# placement, equivalence of the placed netlist and of the patched netlist, the early sign-off run
-# on the placed layout and the floorplan targets.
+# Landing checks: the function checks of 1.0 and of the patched designs of 1.1 and 1.2, the flow
+# through placement, equivalence of the placed netlist and of the patched netlists, the early
+# sign-off run on the placed layout and the floorplan targets.
 CI_OUT := $(BUILD)/signoff
 ci:
 	sh tests/ci.sh \
@@ -103,6 +103,8 @@ ci:
 	  "function=signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function" \
 	  "eco-function=$(MAKE) --no-print-directory eco-src && signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/eco-function" \
 	  "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence" \
+	  "power-function=$(MAKE) --no-print-directory power-src && signoff run $(POWER_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/power-function" \
+	  "power-equivalence=$(MAKE) --no-print-directory power-equivalence" \
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_DIR)/place.v" \
@@ -113,17 +115,19 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# Sign-off: whole runs of the sign-off command on release 1.0 and on the ECO of release 1.1, then
-# the project's own scripts on the ECO's final netlist and database, which the hand-off views
-# come from.
+# Sign-off: whole runs of the sign-off command on releases 1.0, 1.1 and 1.2, the final DEFs of 1.0
+# and 1.1 against those released, then the project's own scripts on the final netlist and
+# database of 1.2, which the hand-off views come from.
 signoff: all
 	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
 	  "signoff-1.0=signoff run $(CONFIG)" \
 	  "signoff-1.1=signoff run $(ECO_CONFIG)" \
-	  "scan=$(MAKE) --no-print-directory eco-scan-sim" \
-	  "reset=$(MAKE) --no-print-directory eco-reset-sim" \
-	  "measurements=$(MAKE) --no-print-directory eco-measure" \
-	  "views=$(MAKE) --no-print-directory eco-check-views"
+	  "signoff-1.2=signoff run $(POWER_CONFIG)" \
+	  "released-defs=md5sum -c runs/released-defs.md5" \
+	  "scan=$(MAKE) --no-print-directory power-scan-sim" \
+	  "reset=$(MAKE) --no-print-directory power-reset-sim" \
+	  "measurements=$(MAKE) --no-print-directory power-measure" \
+	  "views=$(MAKE) --no-print-directory power-check-views"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)
