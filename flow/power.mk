@@ -35,8 +35,8 @@ $(POWER_RTL) $(POWER_SDC): $(POWER_DONE)
 
 # The trial on scratch copies of the routed 1.1 database: a reference that goes through the same
 # steps with no gate, the gates on the SRAMs' leaf nets, and the gates in place of the leaf buffers,
-# each with delay cells where hold at FF is short of the margin, then timed one corner and mode a
-# session.
+# with the smaller gate at the two inner SRAMs or without it, each with delay cells where hold at
+# FF is short of the margin, then timed one corner and mode a session.
 TRIAL_DIR := $(POWER_DIR)/trial
 TRIAL_START := $(ECO_LAYOUT_DIR)/final.odb
 TRIAL_HOLD_MARGIN := 5
@@ -44,7 +44,8 @@ TRIAL_CENTRE := 0.4=%/ICGx5_ASAP7_75t_L 1.4=%/ICGx5_ASAP7_75t_L
 TRIAL_PLAN_none := *=none/-
 TRIAL_PLAN_leaf := *=leaf/ICGx8DC_ASAP7_75t_L $(subst %,leaf,$(TRIAL_CENTRE))
 TRIAL_PLAN_parent := *=parent/ICGx8DC_ASAP7_75t_L $(subst %,parent,$(TRIAL_CENTRE))
-TRIAL_ARRANGEMENTS := none leaf parent
+TRIAL_PLAN_parent_x8dc := *=parent/ICGx8DC_ASAP7_75t_L
+TRIAL_ARRANGEMENTS := none leaf parent parent_x8dc
 TRIAL_TIMINGS := func.ss func.tt func.ff shift.ff
 TRIAL_INPUTS = $(ECO_SETUP) $(TRIAL_START) flow/power/settings.tcl flow/power/lib.tcl flow/power/trial.tcl
 TRIAL_ENV = LAYOUT_SDC=$(ECO_SDC) LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) POWER_START=$(TRIAL_START)
@@ -76,7 +77,7 @@ $(foreach arrangement,$(TRIAL_ARRANGEMENTS),$(eval $(call trial_rules,$(arrangem
 
 $(TRIAL_DIR)/trial.txt: flow/power/trial_report.py \
     $(foreach arrangement,$(TRIAL_ARRANGEMENTS),$(foreach timing,$(TRIAL_TIMINGS),$(TRIAL_DIR)/timing/$(arrangement).$(timing).csv))
-	$(PYTHON) flow/power/trial_report.py $(TRIAL_DIR) none leaf parent > $@.tmp && mv $@.tmp $@
+	$(PYTHON) flow/power/trial_report.py $(TRIAL_DIR) none leaf parent parent_x8dc > $@.tmp && mv $@.tmp $@
 	@cat $@
 
 # The ECO: gates in place of the SRAMs' leaf buffers and the delay cells that the trial counted,
@@ -85,7 +86,7 @@ POWER_LAYOUT_DIR := $(POWER_DIR)/layout
 POWER_START := $(ECO_LAYOUT_DIR)/final.odb
 POWER_ENV = LAYOUT_DIR=$(POWER_LAYOUT_DIR) LAYOUT_SDC=$(POWER_SDC) LAYOUT_NETLIST=$(POWER_SYNTH_NETLIST) POWER_START=$(POWER_START)
 POWER_ECO_INPUTS = $(ECO_SETUP) $(wildcard $(POWER_SRC)/constraints/*.sdc) $(POWER_START) \
-  flow/power/settings.tcl flow/power/lib.tcl flow/power/eco.tcl
+  flow/power/settings.tcl flow/power/lib.tcl flow/power/eco.tcl flow/power/clock_wires.py
 
 .PHONY: power-eco
 
@@ -99,7 +100,10 @@ $(POWER_LAYOUT_DIR)/eco.odb: $(POWER_LAYOUT_DIR)/eco.stamp
 	@mkdir -p $(POWER_LAYOUT_DIR)/logs
 	$(POWER_ENV) $(LAYOUT_RUN) flow/power/eco.tcl > $(POWER_LAYOUT_DIR)/logs/eco.log 2>&1 \
 	  || { rm -f $@; tail -20 $(POWER_LAYOUT_DIR)/logs/eco.log; exit 1; }
+	$(PYTHON) flow/power/clock_wires.py $(ECO_LAYOUT_DIR)/final.def $(POWER_LAYOUT_DIR)/eco.def \
+	  > $(POWER_LAYOUT_DIR)/reports/clock_wires.txt || { rm -f $@; exit 1; }
 	@cat $(POWER_LAYOUT_DIR)/reports/eco.summary.txt
+	@grep -v "^removed\|^added" $(POWER_LAYOUT_DIR)/reports/clock_wires.txt
 
 # The final database, GDS, views, measurements and netlist checks of release 1.2 come from the
 # rules of release 1.0, run on its folder with its patched RTL and constraints, as for 1.1. The

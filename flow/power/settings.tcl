@@ -22,8 +22,10 @@ set power_gate_cells {
   1.4 ICGx5_ASAP7_75t_L
 }
 
-# SRAM inputs that the trial left short of 5 ps of hold at FF with the gates in place, each of
-# which takes a delay cell ahead of its pin (run 046)
+# SRAM inputs that take a delay cell ahead of the pin: those that the trial left short of 5 ps
+# of hold at FF with the gates in place (run 046), then those that sign-off's extraction read
+# under 5 ps on the first ECO layout (run 047), since the two extractions differ by up to 10 ps
+# at a pin
 set power_delay_pins {
   g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[0]
   g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[12]
@@ -48,4 +50,11 @@ set power_delay_pins {
   g_group[1].g_bank[4].u_bank.u_sram.u_macro/wd_in[8]
   g_group[1].g_bank[4].u_bank.u_sram.u_macro/wd_in[60]
   g_group[1].g_bank[4].u_bank.u_sram.u_macro/wd_in[223]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[3]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[151]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[19]
+  g_group[1].g_bank[4].u_bank.u_sram.u_macro/wd_in[194]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[94]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[229]
+  g_group[0].g_bank[4].u_bank.u_sram.u_macro/wd_in[194]
 }
