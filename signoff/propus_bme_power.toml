@@ -26,9 +26,10 @@ except = [
   'clkbuf_leaf_157_core_clk',
   'clkbuf_leaf_35_core_clk',
   'clkbuf_leaf_36_core_clk',
-  # the gates, and the SRAM clock sinks that they drive
+  # the gates, and the SRAMs, whose clock sinks change driver; the check names a sink by its
+  # instance, and the goal on moved cells still counts a moved SRAM
   "*u_sram_gate*",
-  "*u_sram.u_macro*",
+  "*u_sram.u_macro",
 ]
 reason = "release 1.2 replaces each SRAM's leaf buffer of the core_clk tree by the SRAM's clock gate, which drives the SRAM's clock pin from the same parent net; the delay cells ahead of SRAM inputs are new cells outside the tree"
 
@@ -45,6 +46,7 @@ max = 0
 
 # The trial added ten gates and 23 delay cells ahead of SRAM inputs left short of 5 ps of hold at
 # FF. The bound leaves room for a few more delay cells, and catches an ECO that repairs widely.
+# The seven that sign-off's reading of the first ECO layout added (run 047) fill that room.
 [[goal]]
 figure = "cells_added"
 max = 40
@@ -60,9 +62,10 @@ max = 10
 figure = "nets_rerouted"
 max = 500
 
-# The breakdown of release 1.1 gives 93.3 mW with each SRAM clocked only in its enabled cycles (a
-# duty of 0.215 to 0.228). The bound leaves 1.7 mW for the gates' own clock power and the delay
-# cells, which the breakdown does not count.
+# The breakdown of release 1.1 gives 93.3 mW on the workload run with each SRAM clocked only in
+# its enabled cycles (a duty of 0.215 to 0.228). The bound leaves 1.7 mW for what the breakdown
+# does not count, the gates and the delay cells. It holds the whole run's average, as the 116.4 mW
+# of release 1.1 did, not the block rate.
 [[goal]]
 figure = "power_mw"
 max = 95.0
@@ -148,4 +151,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/power/sram_gate_enable_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/power/sram_gate_scan_enable_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/power/sram_gate_enable_late.patch"
 fails = "bench"
