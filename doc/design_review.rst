@@ -28,6 +28,13 @@ sketch. That gave R30 to R36. The fixes are in the specification, the patch and 
 stage (Propus-BME plan, Release 1.1 ECO). Run 037 and the bench of 1.1 then found two
 faults of the fixes themselves, R37 and R38.
 
+Release 1.2 gates the SRAM clocks. Its first plan was reviewed and broken before design
+work, which gave R39 to R43, and their fixes shaped the trial, the ECO and its sign-off
+configuration. Once the 1.2 specification (Propus-BME plan, Release 1.2 ECO) was
+written, one reviewer who had no part in it read it against the requirements, the trial's
+databases and tables and the 1.1 sign-off reports, and ran its own timing and simulation
+probes, which gave R44 to R52.
+
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
 the ports, so the runs against the reference model catch a wrong pixel only where it
@@ -422,6 +429,135 @@ changes the result. Distinct band content makes that likely, not certain.
        before it takes a THRESHOLD or WEIGHT write (Propus-BME plan, Configuration
        handshake).
      - Bench runs ``reg_ratios`` and ``clock_stops``, which found it.
+   * - R39
+     - The register gates' cell, ICGx1, driving an SRAM clock pin of 25 fF gives about
+       237 ps of slew at TT and 194 ps of delay at SS, against sign-off's 60 ps for a clock
+       pin, and nothing before sign-off flags it, because the cell's load limit is not
+       reached.
+     - Serious
+     - The SRAM's gate is ICGx8DC, which drives the pin about as fast as the 1.1 leaf
+       buffer, and ICGx5 at the two inner SRAMs, where no gap near the pins takes the
+       larger cell (Propus-BME plan, Release 1.2 ECO).
+     - Trial run 046 (slew and arrival at each SRAM pin at SS, TT and FF by cell); sign-off
+       clocks and electrical checks on the 1.2 database (run 047).
+   * - R40
+     - Tapping the gate higher in the tree to hide its delay repeats run 011, where a
+       separate tap per SRAM clocked the SRAMs 100 to 175 ps late, and a stub on a trunk
+       net moves every register below it.
+     - Serious
+     - The trial chose between the SRAM's own leaf and the leaf's parent for each SRAM and
+       took the parent, in place of the leaf buffer, which moves the SRAM clocks by 2 to 15
+       ps at FF. The 23 SRAM inputs left under 5 ps of FF hold take delay cells, under a
+       goal. No net above the leaves' parents is touched.
+     - Trial run 046 (per SRAM: arrival, slews, hold at the 264 inputs, every register's
+       clock arrival); sign-off slack, clocks, frozen and goals (run 047).
+   * - R41
+     - A margin taken from the 1.1 slacks misses what the edit itself moves: the leaf or
+       parent nets that lose or gain a pin change their sinks' arrivals, and the shared
+       clock path splits at the gate, so common-path credit is lost on the split part.
+     - Moderate
+     - The margins are derived on the trial's routed and extracted edit, timed with
+       common-path credit against a reference that went through the same steps, over
+       every register and gate clock pin. In this tree the SRAMs hang alone on their
+       leaves, so the effect is the parents' other leaves moving, which the trial reads as
+       117 pins later by up to 6.7 ps at FF and none earlier.
+     - Trial run 046 (hold at FF in func and shift on all 2,640 SRAM inputs and the clock
+       pins that moved); sign-off slack (run 047).
+   * - R42
+     - The first estimate of the saving counted all 31.3 mW of the SRAM Liberty share,
+       though 1.3 mW is leakage and 0.4 mW other pins and read-data nets, used the
+       per-block maximum of reads as the duty, and misstated the logic's leakage.
+     - Minor
+     - The saving is each bank's clock-pin power times one minus its measured duty, from a
+       breakdown of the 1.1 run by group and kind. It gives 23.1 mW and 93.3 mW in all,
+       and the power goal of 95.0 mW is set from it. The logic leaks 0.08 mW, so there is
+       no threshold swap.
+     - Breakdown run 045; the bench's per-bank enabled cycles (751, 714, 709, 723 and 740
+       in each group on the workload); sign-off power with its goal (run 047).
+   * - R43
+     - The ``[frozen]`` clock tree item compares cells, places and sinks, so the changed
+       SRAM sinks and the leaf buffers that the gates replace fail it.
+     - Minor
+     - The ten removed leaf buffers, the gates and the SRAM clock sinks are excepted, with
+       their reason.
+     - ``signoff run --only frozen`` on the ECO layout (run 046), then the whole sign-off
+       run (run 047).
+   * - R44
+     - The power goal and the 93.3 mW estimate are averages over the whole workload run, a
+       third of which is the band's preload, the drain and idle cycles. At the block rate a
+       bank is enabled in 28 to 30% of the cycles, and the block draws about 11 mW more.
+     - Serious
+     - The goal stays on the whole workload run, which is the specification's workload
+       and the run that gave 1.1's 116.4 mW, so the two releases compare on one run. The
+       block-rate figures of both releases are measured with a window over twenty blocks
+       and given beside them (Propus-BME integration notes, Power).
+     - Sign-off power with its goal (run 047); the windowed power of 1.1 and 1.2 (run
+       048).
+   * - R45
+     - The leaf's parent is a last-level net of the tree, and the ECO routes it again
+       whole, not only a stub to the gate. The router also moves other clock nets' wires,
+       and ``[frozen]`` compares cells, places and sinks but not wires, so nothing lists
+       them.
+     - Moderate
+     - The arrangement is the one the trial chose, and no net above the parents is
+       touched. The ECO stage lists every clock net whose wires changed, and the timing of
+       every register clock pin against the reference is in the trial.
+     - ``reports/clock_wires.txt`` of the ECO stage (ten nets on the final layout); trial
+       run 046; sign-off slack and clocks (runs 047 and 048).
+   * - R46
+     - The trial's 5 ps margin is on the project's extraction, which differs from
+       sign-off's by up to 10 ps at a pin. Sign-off read 2.39 ps on an SRAM input that the
+       trial kept at 5.6 ps, below the 1.1 block's 2.8 ps.
+     - Moderate
+     - The 7 SRAM inputs that sign-off read under 5 ps on the first ECO layout take a
+       delay cell too, 30 in all.
+     - Sign-off slack at FF in every mode on the final layout (run 048).
+   * - R47
+     - The wrapper's first draft named ICGx4, which gives 56 ps of slew at TT into the
+       bare pin, and the layout places other cells than the RTL names.
+     - Moderate
+     - The wrapper names ICGx8DC in RVT like the other wrappers, and the plan states that
+       the layout places the LVT flavour and ICGx5 at the two inner SRAMs.
+     - Sign-off equivalence and electrical checks (run 047).
+   * - R48
+     - The bench left out every cycle with ``scan_en`` high and no run raised it, so a gate
+       whose SE is tied low passed, and no fault covered a late enable.
+     - Minor
+     - The ``test_mode`` run shifts with ``scan_en`` high, where every SRAM must see an
+       edge in every cycle. Faults with SE tied low and with the enable a cycle late join
+       the two others.
+     - Sign-off bench and faults (run 048 and the release build).
+   * - R49
+     - The delay cells sit on write-data nets that the five SRAMs of a group share, so
+       they move the other ends of those nets, and the trial did not time them again.
+     - Minor
+     - The trial times every arrangement after its delay cells, and its tables give the
+       worst hold of each SRAM after them. The other ends move by -15 to +29 ps and keep
+       at least 11.9 ps at FF.
+     - Trial run 046; sign-off slack (run 048).
+   * - R50
+     - The ``[frozen]`` exception for the SRAM sinks named the whole SRAM instances, so a
+       moved SRAM would have passed the placement item.
+     - Minor
+     - The check names a changed sink by its instance, so the exception must name the
+       SRAMs, and the placement item then passes a moved SRAM. The goal of no moved cell
+       counts every moved cell, excepted or not, and catches it.
+     - A copy of the final layout with one SRAM moved by 0.108 um passed ``frozen`` and
+       failed the goal on cells moved (run 048).
+   * - R51
+     - The two inner SRAM clock nets run 15 and 28 um up to M7 from their gates, where the
+       1.1 leaf nets were under 2 um, with no extra spacing.
+     - Minor
+     - They keep the leaf nets' rule. A scratch run with the trunk's double spacing moved
+       13 clock nets rather than 7 and cost 1 ps of FF hold. Their slews are named in the
+       run records.
+     - Sign-off clocks and electrical (runs 047 and 048).
+   * - R52
+     - Sections of the plan outside the release's own (clock tree, test, timing risks)
+       still described 1.1, and some figures named no run or the wrong one.
+     - Minor
+     - The sections are updated, and every figure names its run.
+     - The records of runs 045 to 048.
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64

@@ -15,18 +15,23 @@ from the chip.
 The block is timed in three modes: func, and shift and capture for launch-on-capture
 test (Propus-BME plan, Test). Release 1.1 changes how the ports close on reset and how
 the register reset reaches the core side of the configuration. It is made as a functional
-ECO on the 1.0 layout of run 032, and the final layout is the ECO database. The ECO adds
-its cells on free sites and routes again only the nets it touches, so the outline, the
-pins, the supply grid, the clock tree and the place of every 1.0 cell stay as they were.
-The sign-off of the final layout in func, shift and capture at SS, TT and FF passes every
-check (run 042).
+ECO on the 1.0 layout of run 032. Release 1.2 gates the clock of each SRAM with its bank's
+chip enable, which saves about a fifth of the block's power, as a second ECO on the 1.1
+layout, and its database is the final layout. Each ECO adds its cells on free sites and
+routes again only the nets it touches, so the outline, the pins, the supply grid and the
+place of every earlier cell stay as they were. Release 1.2 replaces the ten leaf buffers
+of the SRAM clocks with the gates and adds delay cells ahead of 23 SRAM data inputs, and
+the rest of the clock tree stays as built. Nothing at the ports or in the registers
+changes from 1.1 to 1.2. The sign-off of the final layout in func, shift and capture at
+SS, TT and FF passes every check (run 047).
 The block is still not signed off, because both targets of the specification's layer RC
 requirement are missed (see Known limitations).
 
 Each figure below names the run that measured it. Runs 032 and 033 measured the 1.0
-layout. Their figures for the outline, the pins and the supply pins hold for the final
-layout as they stand, while their timing, power and drop figures describe release 1.0
-and are marked so. Every power and IR figure rests on an estimate of the SRAM power.
+layout, and run 042 the 1.1 layout. Their figures for the outline, the pins and the supply
+pins hold for the final layout as they stand, while their timing, power and drop figures
+describe the release they name and are marked so. Every power and IR figure rests on an
+estimate of the SRAM power.
 
 
 Hand-off views
@@ -38,11 +43,15 @@ stage, which adds a delay cell at each end that routing left under 3 ps of FF ho
 SRAM address pin on run 032), and the finishing stage. The functional ECO of release 1.1
 then starts from that final database in ``build/eco/layout/``. It edits the database in
 place, puts delay cells ahead of the reset synchronizers' clears, repairs and routes the
-touched nets and puts the fill back (Propus-BME plan, Release 1.1 ECO). The finishing
-stage of 1.0 writes the final database of the ECO, and every view is written from it into
-``build/views/``, in one session for each mode and corner. The GDS and the final DEF it
-is streamed from also stay in ``build/eco/layout/``. ``make views`` on its own writes the
-views of the 1.0 layout into ``build/views-1.0/``.
+touched nets and puts the fill back (Propus-BME plan, Release 1.1 ECO). The ECO of release
+1.2 starts from the final 1.1 database in ``build/power/layout/``, puts the SRAM clock
+gates in place of the SRAMs' leaf buffers and the delay cells ahead of the SRAM inputs
+that the trial counted, routes the touched nets and puts the fill back (Propus-BME plan,
+Release 1.2 ECO). The finishing stage of 1.0 writes the final database of each ECO, and
+every view is written from the 1.2 database into ``build/views/``, in one session for each
+mode and corner. The GDS and the final DEF it is streamed from also stay in
+``build/power/layout/``. The views of 1.0 and 1.1 go to ``build/views-1.0/`` and
+``build/views-1.1/``.
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +121,15 @@ timing needs.
 The read-back check (``make check-views``) reads the LEF, the timing models and the
 netlist as the macro of a one-instance top, and compares its pins, sides, obstructions
 and the slack through every port in func and capture at each corner with the layout timed
-from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the ECO database
-(run 042). On the 1.0 layout it passed, the largest difference being 0.57 ps
+from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the 1.2 database
+(run 047), and it passed on the 1.1 database (run 042). On the 1.0 layout it passed, the largest difference being 0.57 ps
 (``initial_ready``, ``core_clk`` hold, func at SS, run 032). In func the check leaves
 ``core_rst_n`` and ``reg_rst_n`` out and names them in its output, because the timing
 models cannot carry their constraints there, and the chip must time them by the
 constraints given under Timing, Reset pins. In capture release 1.1 times the reset pins as
 data inputs with the synchronizers' recovery and removal, and the check compares them too.
 Note that ``make check-views`` alone reads the 1.0 layout, while ``make eco-check-views``
-reads the ECO's.
+reads the 1.1 ECO's and ``make power-check-views`` the 1.2 ECO's.
 
 ``make check-views-faults`` gives the check three damaged views (a LEF pin with the wrong
 direction, an obstruction over the supply pin layer and a setup arc moved by 5 ps), and
@@ -678,37 +687,74 @@ Power
 -----
 
 The testbench's sustained workload gives the activity, and sign-off reads the block's
-power from it at TT in func. On the 1.0 layout that is 116.4 mW over a workload of
-2,995 ns (run 033), and on the ECO database it is again 116.4 mW (run 042).
+power from it at TT in func. The workload run is 2,995 ns, 3,295 ``core_clk`` cycles, of
+which about a third are the band's preload at the start and the drain and idle cycles at
+the end. Sign-off's figure and the goal of release 1.2 are the average over the whole run,
+as in releases 1.0 and 1.1. The block rate is read from the same run with a window from
+965.4 to 2,623.4 ns, which holds twenty blocks at 96 cycles each (run 048).
 
-.. list-table:: Power of the workload on the 1.0 layout (run 033)
+.. list-table:: Power of the workload before and after the SRAM clock gates
    :header-rows: 1
 
    * - Part
-     - Power
-   * - Standard cells, clock tree included
-     - 35.1 mW
+     - 1.1, whole run
+     - 1.2, whole run
+     - 1.1, block rate
+     - 1.2, block rate
    * - SRAMs, the specification's 5 mW each
      - 50.0 mW
-   * - SRAMs, internal power from their Liberty
-     - 29.7 mW
-   * - SRAMs, leakage from their Liberty
-     - 1.3 mW
-   * - SRAMs, switching of the read-data nets they drive
-     - 0.3 mW
+     - 50.0 mW
+     - 50.0 mW
+     - 50.0 mW
+   * - SRAM clock pins
+     - 29.6 mW
+     - 6.5 mW
+     - 29.6 mW
+     - 8.5 mW
+   * - SRAM other pins and leakage
+     - 1.7 mW
+     - 1.5 mW
+     - 1.8 mW
+     - 1.6 mW
+   * - Clock tree and clock gates
+     - 5.4 mW
+     - 5.3 mW
+     - 6.6 mW
+     - 6.5 mW
+   * - Registers
+     - 14.7 mW
+     - 14.6 mW
+     - 19.5 mW
+     - 19.3 mW
+   * - Combinational logic
+     - 14.9 mW
+     - 14.9 mW
+     - 20.3 mW
+     - 20.3 mW
    * - Total
      - 116.4 mW
+     - 92.9 mW
+     - 127.8 mW
+     - 106.3 mW
+   * - Run
+     - 042, 045
+     - 047
+     - 048
+     - 048
 
-The SRAM share, 81.3 mW, is an estimate. The specification takes each SRAM as 5 mW, its
-own estimate for a model that carries no characterized power, and sign-off adds those 5
-mW to every SRAM on top of what the SRAM Liberty gives. That Liberty part, 31.3 mW, is
-almost all the clock pin's internal energy of 1.345 pJ on each edge. The SRAM clocks
-toggle on every ``core_clk`` cycle, so each SRAM draws 2 x 1.345 pJ x 1.1 GHz = 2.96 mW
-from its clock pin, 29.6 mW for the ten. The address, enable and data pins add 0.07 mW
-at 0.013 pJ a transition, and the leakage is 128.9 uW for each SRAM. Each SRAM therefore
-counts as about 8.1 mW, which is more than the specification's 5 mW, and the total power
-and every drop figure below rest on this estimate. Of the standard-cell part the clock
-network takes 5.4 mW, and the leakage of the whole block is 1.37 mW.
+In 1.1 every SRAM clock pin toggles on both edges of every cycle and takes 1.345 pJ an
+edge, 2.96 mW for each SRAM. From 1.2 an SRAM is clocked only in the cycles in which its
+chip enable is high, 21.5 to 22.8% of the whole run and 28 to 30% at the block rate, and
+the gates save 23.5 mW of the run's average and 21.5 mW at the block rate. The ten gates
+themselves add 0.05 mW, and the leaf buffers they replace took 0.2 mW.
+
+The SRAM share is an estimate. The specification takes each SRAM as 5 mW, its own
+estimate for a model that carries no characterized power, and sign-off adds those 5 mW
+to every SRAM on top of what the SRAM Liberty gives, which is almost all the clock pin's
+internal energy. The address, enable and data pins add 0.013 pJ a transition on the
+enable pins only, and the leakage is 128.9 uW for each SRAM. The total power and every
+drop figure below rest on this estimate. The leakage of the whole block is 1.37 mW, 1.29 mW
+of it in the SRAMs.
 
 Supply pins
 -----------
@@ -736,8 +782,10 @@ IR drop
 The specification allows 3% static drop per rail. Sign-off computes the drop at the
 workload's power, so each SRAM draws its estimated 8.1 mW in it. On the 1.0 layout it
 reads 1.76% (12.3 mV) on VDD and 2.26% (15.8 mV) on VSS, both worst in the top row of the
-center channel, at x = 225.2 and 223.6 um (run 033). The ECO database reads the same,
-at the same places (run 042). Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
+center channel, at x = 225.2 and 223.6 um (run 033). The 1.1 database reads the same,
+at the same places (run 042). With the SRAM clocks gated the workload draws less, and the
+1.2 database reads 1.69% (11.8 mV) on VDD and 2.20% (15.4 mV) on VSS at x = 224.6 and
+223.6 um (run 047). Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
 
 The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
 drop of the top's grid to those straps adds to the block's, so the two levels must share
@@ -768,16 +816,22 @@ Known limitations
 * **Typical-only SRAM timing.** The SRAM model has a typical view only. It is derated by
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.
-* **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus 3.1 mW
-  from its Liberty (see Power), so power and IR results are estimates.
+* **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus its
+  Liberty's clock-pin energy in the cycles it is clocked, 0.8 mW on the workload run of
+  release 1.2 (3.1 mW in 1.1), so power and IR results are estimates (see Power).
+* **Power is the workload run's average.** The figure that sign-off judges, and the goal of
+  release 1.2, average the whole workload run, a third of which is the band's preload and
+  the final drain. At the block rate the block draws 106.3 mW, not 92.9 mW (run 048), and
+  a chip budget should take that figure.
 * **Layer RC requirement open.** Both targets of the specification's layer RC
   requirement are missed on the 1.0 layout. Only 64.0% of the routed nets over 20 um
   have an estimated capacitance within 10% of extraction, against 90%, and 10 of the 500
   worst setup ends lie more than 20 ps from their extracted slack, the worst by 31.0 ps
   (run 032). Both stand as open items of sign-off with their figures and causes
   (Propus-BME plan, Layer RC), and they are why the block is not signed off. The stage
-  margin requirement holds (run 032). On the ECO database the figures are 63.5% and 10
-  ends, the worst by 31.4 ps, and the stage margins hold (run 042). Sign-off times the
+  margin requirement holds (run 032). On the 1.1 database the figures are 63.5% and 10
+  ends, the worst by 31.4 ps, and on the 1.2 database 63.8% and 11 ends, the worst by
+  30.7 ps, and the stage margins hold (runs 042 and 048). Sign-off times the
   block on extraction, so the misses affect only how far the estimates before routing can
   be trusted.
 * **Reset assertion crossing not verified.** The assertion of each reset reaches the

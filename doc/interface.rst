@@ -649,6 +649,13 @@ Changes from release 1.0
   reset.
 
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 gates the clock of each SRAM with its bank's chip enable to save power. Nothing
+at the ports, in the registers, in the latency or in the throughput changes, and every rule
+above holds for it as for release 1.1.
+
 Fetch unit obligations
 ======================
 

@@ -537,7 +537,8 @@ Both trees start at their pins on the west edge and are built to a skew bound of
 the window in which sign-off holds the port registers around the mean arrival. The SRAM
 clock pins are sinks of the register tree, and each SRAM is clocked within 13 ps of the
 register that drives its enable (run 012). A separate tap for each SRAM clocked them
-about 100 ps after the latest register (run 011). The trunk runs on M6 and M7 with
+about 100 ps after the latest register (run 011). In release 1.2 each SRAM's gate takes
+the place of its leaf buffer (see Release 1.2 ECO). The trunk runs on M6 and M7 with
 double spacing. It was meant to have double width as well, but the router tapers a wide
 rule to the least width, so the rule now asks for the spacing alone (run 021).
 
@@ -720,6 +721,9 @@ input straight through, and the reset synchronizers are kept off the chains.
 Clock gates are ICG cells whose SE pin takes ``scan_en``. The array's rows are gated
 when no step is valid, and the tile stacks, the write-data registers and the output
 queue are gated by their load enables. Every enable includes the reset, as noted above.
+From release 1.2 each SRAM clock has a gate too, enabled by the bank's chip-enable
+register. That enable takes the reset one edge later than the others, which does no harm,
+because the SRAM has no reset and its access at that edge is the one release 1.1 made.
 
 Modes
 -----
@@ -1022,7 +1026,8 @@ The SRAM model is typical-only, so we derate it by 10% for the slow corner. The 
 registers sit at the bank for this reason, and the 200 um route to the array gets its
 own cycle. Every SRAM input needs 55 ps of hold at every corner, which is about one hold
 buffer per pin. Each group's write bus is hold-fixed once at its driver rather than at
-its five loads.
+its five loads. Release 1.2 adds delay cells at the loads of the two inner SRAMs, whose
+gated clocks come later (see Release 1.2 ECO).
 
 The front of the pipeline was first planned with the halve, clamp, block position, bank
 and word decode and the route to the channels in one edge, which came to about 935 ps
@@ -1431,3 +1436,231 @@ synchronizer stages in shift and capture and the two-cycle paths from the reset 
 gated ports there, which rest on a tester rule that no proof or testbench of the project
 covers. That is the fault release 1.1 removes, and release 1.0 is not to be used for test
 programs.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 gates the clock of each SRAM with its bank's chip enable, as a functional ECO
+on the routed database of release 1.1. Nothing changes at the ports or in the registers.
+
+Why the SRAM clocks
+-------------------
+
+The workload draws 116.4 mW on the 1.1 database (run 042), and the breakdown of run 045
+shows where it goes. The specification's 5 mW for each SRAM give 50.0 mW, and the SRAM
+clock pins another 29.6 mW, because each takes 1.345 pJ on both edges of every cycle
+while a bank is enabled in only 21.5 to 22.8% of the workload's 3,295 cycles. The clock
+tree and the register gates take 5.4 mW, the registers 14.7 mW and the logic 14.9 mW.
+Leakage is 1.37 mW, of which 1.29 mW is the SRAMs', so a threshold swap would gain
+nothing.
+
+.. list-table:: Power of the workload on the 1.1 database by group (run 045)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - SRAMs, the specification's share
+     -
+     -
+     -
+     - 50.00 mW
+   * - SRAM clock pins
+     - 29.59 mW
+     -
+     -
+     - 29.59 mW
+   * - SRAM other pins and leakage
+     - 0.07 mW
+     - 0.34 mW
+     - 1.29 mW
+     - 1.70 mW
+   * - Clock tree
+     - 1.70 mW
+     - 3.05 mW
+     - 0.00 mW
+     - 4.75 mW
+   * - Clock gates
+     - 0.28 mW
+     - 0.37 mW
+     - 0.01 mW
+     - 0.66 mW
+   * - Registers
+     - 12.42 mW
+     - 2.29 mW
+     - 0.04 mW
+     - 14.75 mW
+   * - Combinational logic
+     - 4.50 mW
+     - 10.39 mW
+     - 0.04 mW
+     - 14.92 mW
+   * - Total
+     - 48.55 mW
+     - 16.45 mW
+     - 1.37 mW
+     - 116.37 mW
+
+Gating each SRAM clock pin with the bank's chip enable saves each bank's clock-pin power
+times one minus its duty, 23.1 mW for the ten, and the block should then draw about
+93.3 mW. The SRAM's Liberty carries no characterized power, so this is an estimate of the
+same kind as the total. A third of the workload run is the band's preload and the final
+drain, so its duty is lower than at the block rate. Over the twenty blocks of its steady
+part a bank is enabled in 28 to 30% of the cycles, and there 1.1 draws 127.8 mW (run 048).
+The goal of the release is set on the whole run, which is the run that gave 1.1's figure.
+
+Change
+------
+
+Each ``bme_bank`` gets a clock gate between its clock and the SRAM's ``clk``, through the
+wrapper ``bme_sram_clock_gate``. Its enable is the chip-enable register, the flop that
+drives ``ce_in``, and its ``SE`` takes ``scan_en`` like every other gate. The SRAM then
+sees a rising edge in exactly the cycles in which ``ce_in`` is high. In func nothing else
+changes, except that ``rd_out`` keeps its last word through a cycle without an access, and
+the tile stack loads only on ``read_landing``, so nothing reads it then. In shift every
+gate is open and the SRAMs take each shift edge as in 1.1. In capture each SRAM clock
+follows its chip-enable flop, which the chains load.
+
+The SRAM clock pin is 25 fF. The wrapper's cell is ICGx8DC, which drives it about as fast
+as the BUFx12 leaf buffers of 1.1 did. The RTL names its RVT flavour, like the other
+wrappers, and the ECO places the LVT one that the trial timed, with an ICGx5 at the two
+inner SRAMs (see Place in the tree). Equivalence proves a gate as an enable, whatever its
+size. The kit's smallest gate, ICGx1, which the register
+gates use, would give 209 ps of slew at TT against sign-off's 60 ps for a clock pin.
+
+.. list-table:: Cells driving 28 fF, from the kit's Liberty (delay and slew in ps)
+   :header-rows: 1
+
+   * - Cell
+     - Width
+     - Delay SS / TT / FF
+     - Slew SS / TT / FF
+   * - BUFx12 (1.1 leaf buffer)
+     - 0.86 um
+     - 38.1 / 27.1 / 20.9
+     - 37.4 / 25.7 / 19.8
+   * - ICGx8DC
+     - 2.59 um
+     - 34.0 / 23.2 / 17.1
+     - 44.5 / 28.9 / 20.8
+   * - ICGx5
+     - 1.19 um
+     - 52.6 / 35.9 / 26.7
+     - 71.8 / 47.1 / 34.3
+   * - ICGx1
+     - 0.97 um
+     - 155.6 / 101.4 / 71.3
+     - 325.1 / 209.3 / 148.7
+
+Place in the tree
+-----------------
+
+In 1.1 every SRAM clock pin hangs alone on a leaf buffer that the tree builder placed at
+the pin, and the leaf's parent is a net of the tree's last level that also feeds two to
+seven other leaf buffers. The trial of run 046 tried the gate on the leaf, after the
+leaf buffer, and on the parent, in place of the leaf buffer. On the leaf the gate adds its
+whole delay, 12 to 16 ps at FF, to a path whose worst SRAM input keeps 10.8 ps of hold at
+FF in 1.1 (run 044), and 238 delay cells were needed. In place of the leaf buffer the
+gate's delay replaces the buffer's, and the arrival at the SRAM moves by 2 to 6 ps at FF,
+so the eight outer SRAMs need no delay cell.
+
+The centre channel between the groups is full from the SRAM pins down for 13 um, with the
+port buffers of the fill pins and the hold cells of the write buses. The nearest gap that
+takes an ICGx8DC lies 37 um from the pins of the two inner SRAMs, where the stub gives 61
+and 76 ps of slew at TT. These two SRAMs therefore get an ICGx5 in the gaps 13 and 24 um
+away, which gives them 47 and 57 ps at TT and clocks them 13 and 15 ps later at FF. Their
+write-data pins then lose up to 15 ps of hold. The 23 of them that the trial leaves under
+5 ps at FF get one HB1xp67 delay cell each ahead of the pin, and so do 7 more that
+sign-off's extraction read under 5 ps on the first ECO layout (run 047), because the
+project's extraction and sign-off's differ by up to 10 ps at a pin. Setup at the SRAM
+inputs keeps 154 ps at SS and the read into the tile stack 550 ps, so the delay cells cost
+nothing that matters. The write-data nets are shared by the five SRAMs of a group, so a
+delay cell moves the other four ends of its net too, by -15 to +29 ps of hold at FF on the
+trial, and the worst of them keeps 11.9 ps.
+
+The gate takes the leaf buffer's pin on the parent net, so the ECO routes each of the five
+parent nets again whole, and the router moves the wires of a few other clock nets beside
+them. The ECO stage lists every clock net whose wires changed (``reports/clock_wires.txt``),
+ten on the final layout, and no tree cell or sink other than the leaf buffers and the SRAM
+pins changes. The parents' other leaves move with their nets. On the trial, 117 register
+clock pins move by more than 0.3 ps at FF, all later, by at most 6.7 ps at FF and 13.1 ps
+at SS. That adds hold margin to what they launch and takes as much from what they capture,
+where the worst of them keeps about 9.6 ps at FF, and the block's worst setup stays where
+it was. The gate's output net takes the 1.1 leaf nets' rule, which has no extra spacing.
+A scratch run with the trunk's double spacing on it moved 13 clock nets rather than 7 and
+cost 1 ps of hold at FF.
+
+Margins
+-------
+
+The gate's enable comes from the chip-enable flop, whose leaf the trial clocks 25 to 39 ps
+after the gate at SS and 13 to 25 ps after it at FF, so the enable has most of a cycle for
+setup and more than 100 ps for hold at the gate. The figures below are the trial's, on the
+project's extraction and before the 7 delay cells that sign-off's reading added. Sign-off
+reads the worst SRAM input's hold at FF 10.8 ps on 1.1 (run 044) and 2.4 ps on the first
+ECO layout (run 047).
+
+.. list-table:: Margins of the SRAM paths on the trial (run 046)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - 1.1
+     - 1.2
+   * - SRAM clock slew at TT, worst
+     - 19.2 ps
+     - 56.6 ps
+   * - SRAM input setup at SS, worst
+     - 175.9 ps
+     - 154.3 ps
+   * - SRAM input hold at FF, func and shift, worst
+     - 13.2 ps
+     - 5.5 ps
+   * - Read into the tile stack at SS, worst setup
+     - 577.9 ps
+     - 550.1 ps
+   * - Gate enable setup at SS, worst
+     -
+     - 365.4 ps
+   * - Gate enable hold at FF, worst
+     -
+     - 120.3 ps
+
+ECO stage
+---------
+
+The patches ``eco/release-1.2-design.patch`` (the wrapper and the gate in ``bme_bank``) and
+``eco/release-1.2-bench.patch`` apply after those of 1.1 to a copy of their own
+under ``build/power/src``, described by ``eco/design-1.2.json``. The patched RTL is
+synthesized as the reference of the ECO.
+
+The bench patch checks every SRAM in every run, cycle by cycle: an SRAM must see exactly one
+clock edge in a cycle in which its chip enable is high and none in any other, and in a
+shift cycle one edge whatever its chip enable. The ``test_mode`` run shifts for 16 cycles
+inside a core reset for this. The check starts at the fourth cycle, while the core reset
+from time zero holds the chip-enable registers low, so that a netlist run from a random
+state is judged only once they are known. Each run prints the enabled cycles of each bank.
+Four faults of the configuration break the gate (enable tied high, taken a cycle early,
+taken a cycle late, SE tied low), and the check catches each of them.
+
+The script ``flow/power/eco.tcl`` starts from the final 1.1 database with the fill taken
+out. For each SRAM it finds the leaf buffer that drives the clock pin and the parent net
+that feeds it, puts the gate on the parent, moves the SRAM's clock pin to the gate's new
+net, and removes the leaf buffer and its net. The gate's enable joins the SRAM's
+``ce_in`` net and its test enable the net of the bank's other gate. The delay cells go
+ahead of the SRAM pins that the trial counted and those that sign-off's reading added.
+Every 1.1 cell is locked and don't-touch while the new cells are placed on free sites
+beside their pins, and the touched nets are routed again, the gates' nets on the clock
+layers with the rule of the tree's leaf nets. The fill then goes back, the router's rules are checked, and the 1.0 rules
+write the final database, GDS and views from ``build/power/layout``.
+
+The release's sign-off configuration includes the same locked limits. Its ``[frozen]``
+table starts from the final 1.1 layout and keeps ports, pins, pin order, outline,
+placement and clock tree, with the ten removed leaf buffers, the gates and the SRAMs,
+whose clock sinks change driver, excepted. Its goals hold cells moved and resized at none, cells added at 40 (33 on
+the trial, 40 with the seven delay cells that sign-off's reading added), cells removed at
+10, nets routed again at 500 (402 as sign-off counts them on the first ECO layout) and the
+workload's power at 95.0 mW. The final netlist is proven equal to the patched netlist.

@@ -30,3 +30,29 @@ propus_bme_eco,setup_slack_ns,0.02412
 propus_bme_eco,synth_cells,46575
 propus_bme_eco,timed_endpoints,92759
 propus_bme_eco,wire_length_um,613896
+propus_bme_power,bench_bank_0_0_enabled_cycles,751
+propus_bme_power,bench_bank_0_1_enabled_cycles,714
+propus_bme_power,bench_bank_0_2_enabled_cycles,709
+propus_bme_power,bench_bank_0_3_enabled_cycles,723
+propus_bme_power,bench_bank_0_4_enabled_cycles,740
+propus_bme_power,bench_bank_1_0_enabled_cycles,751
+propus_bme_power,bench_bank_1_1_enabled_cycles,714
+propus_bme_power,bench_bank_1_2_enabled_cycles,709
+propus_bme_power,bench_bank_1_3_enabled_cycles,723
+propus_bme_power,bench_bank_1_4_enabled_cycles,740
+propus_bme_power,bench_core_cycles,3290
+propus_bme_power,bench_cycles_per_block,96
+propus_bme_power,bench_latency_cycles,109
+propus_bme_power,cell_area_um2,8982.83
+propus_bme_power,core_area_um2,47812
+propus_bme_power,die_area_um2,50191.9
+propus_bme_power,excepted_endpoints,26258
+propus_bme_power,exceptions,14
+propus_bme_power,hold_slack_ns,0.00239
+propus_bme_power,max_delays_ns,10.909
+propus_bme_power,period_ns,0.909
+propus_bme_power,power_mw,92.8533
+propus_bme_power,setup_slack_ns,0.024129
+propus_bme_power,synth_cells,46601
+propus_bme_power,timed_endpoints,92799
+propus_bme_power,wire_length_um,614624
