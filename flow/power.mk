@@ -117,7 +117,9 @@ POWER_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(POWER_LAYOUT
 
 .PHONY: power-final power-views power-links power-check-views power-measure power-scan-sim power-reset-sim power-picture
 
-power-links: $(POWER_LAYOUT_DIR)/eco.odb
+# Sign-off proves the final netlist equal to the synthesized patched RTL, so the final layout
+# comes with it
+power-links: $(POWER_LAYOUT_DIR)/eco.odb $(POWER_SYNTH_NETLIST)
 	@$(foreach stage,$(ECO_LINKED_STAGES),ln -sfn $(CURDIR)/$(ECO_BASE_DIR)/$(stage).odb $(POWER_LAYOUT_DIR)/$(stage).odb && ) true
 
 power-final: power-links
