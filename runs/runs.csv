@@ -46,3 +46,4 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 046,2026-12-20,c855fd6,power-trial,,,,,0,,"trial of the SRAM clock gates on scratch copies of the 1.1 database: on the leaf 238 delay cells, in place of the leaf buffer 23 (ICGx5 at the two inner SRAMs, whose ICGx8DC gates gave 61 and 76 ps of TT slew); the parent arrangement taken"
 047,2026-12-20,6fdea01,power-signoff,24.1,0.0,2.4,0,0,24686,"whole sign-off of the 1.2 ECO with --record: SIGNOFF PASS, 30 checks; 33 cells added, 10 removed, 402 nets rerouted, none moved; power 92.85 mW (116.37 on 1.1); SRAM input hold 2.39 ps at FF, seven pins under 5 ps"
 048,2026-12-20,4e2abce,power-final,24.3,0.0,2.8,0,0,24687,"final 1.2 ECO with 30 delay cells: slack, clocks, electrical pass; worst SRAM input hold 4.99 ps; moved-SRAM copy fails the goal; views, scan, reset pass; requirement 7 63.8%, 11 ends, 30.7 ps; block rate 127.81 mW (1.1) and 106.31 mW (1.2)"
+049,2026-12-20,b784177,signoff,24.3,0.0,2.8,0,0,24687,"release 1.2: make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 1.2 (31, record included); power 92.86 mW (goal 95); released DEFs of 1.0 and 1.1 byte for byte; scan, reset and views pass; measurements fail on requirement 7 alone"

@@ -13,40 +13,40 @@ block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAM
 bank's chip enable, as a functional ECO on the routed database of release 1.1, which saves
 23.5 mW of the 116.4 mW that 1.1 draws on the workload run. Nothing at the ports or in the
 registers changes. The sign-off command passes every check of the 1.2 configuration in
-func, shift and capture at SS, TT and FF (run 047), and the final layout's timing again
-(run 048).
+func, shift and capture at SS, TT and FF on a clean build of the release (run 049), and of
+the 1.0 and 1.1 configurations beside it.
 The project's own targets of requirement 7, the layer RC correlation, are still missed, as
 in 1.0 and 1.1, and stand in `signoff/pending` with their figures and causes. Requirement 8
 holds.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the final layout of release 1.2. Run 047
-signed off its first ECO layout, and run 048 the final one, which has seven more delay
-cells. Run records are in `runs/`.
+Figures come from the runs named beside them, on the final layout of release 1.2. Run 049
+is the clean build and sign-off of the release, and run 048 measured the same final
+layout. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 106 cycles per block | 96 | 047, bench workload run |
-| Latency without backpressure | at most 109 cycles | 109 | 047, bench workload run |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.3 ps | 048 |
-| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +2.8 ps, SRAM inputs +5.0 ps | 048 |
-| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +3,686.7 ps shift, +3,330.4 ps capture | 047 |
-| Reset pins in shift and capture, with the synchronizers' recovery and removal | slack ≥ 0, no multicycle path | met; no multicycle path | 047 |
-| Register port | 5 ns on reg_clk | met | 047 |
+| Throughput | at most 106 cycles per block | 96 | 049, bench workload run |
+| Latency without backpressure | at most 109 cycles | 109 | 049, bench workload run |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.3 ps | 049 |
+| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +2.8 ps, SRAM inputs +5.0 ps | 049, 048 |
+| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +3,686.7 ps shift, +3,330.4 ps capture | 049 |
+| Reset pins in shift and capture, with the synchronizers' recovery and removal | slack ≥ 0, no multicycle path | met; no multicycle path | 049 |
+| Register port | 5 ns on reg_clk | met | 049 |
 | SLVT share | at most 35% of instances | 4.2% | 048 (`make power-measure`) |
 | Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 048 (`make power-measure`) |
-| Die area | at most 50,200 um² | 50,191.9 um² | 047 |
-| Static drop per rail, SRAMs at 5 mW | at most 3% | 1.69% (VDD), 2.20% (VSS) | 047 |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 047 |
-| ECO change | no 1.1 cell moved; goals of the configuration | 0 moved or resized, 40 added, 10 removed, 434 nets routed again | 048 |
+| Die area | at most 50,200 um² | 50,191.9 um² | 049 |
+| Static drop per rail, SRAMs at 5 mW | at most 3% | 1.69% (VDD), 2.20% (VSS) | 049 |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 049 |
+| ECO change | no 1.1 cell moved; goals of the configuration | 0 moved or resized, 40 added, 10 removed, 434 nets routed again | 049 |
 | Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 63.8% | 048 (`make power-measure`) |
 | 500 worst setup ends, estimated against extracted | within 20 ps | 11 ends over, worst 30.7 ps | 048 (`make power-measure`) |
 | Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 048 (`make power-measure`) |
-| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 047 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 100% | 047 |
-| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,601 synthesized, 54,614 placed without fill and taps | 047, 048 |
-| Power, workload run | about 100 mW planned | 92.9 mW, 56.5 mW of it SRAM (estimate) | 047 |
+| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 049 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 100% | 049 |
+| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,601 synthesized, 54,614 placed without fill and taps | 049 |
+| Power, workload run | about 100 mW planned | 92.9 mW, 56.5 mW of it SRAM (estimate) | 049 |
 | Power at the block rate | | 106.3 mW | 048 |
 | Hand-off views read back | pins, sides and port timing within 1 ps | pass, reset pins compared in capture only | 048 (`make power-check-views`) |
 
@@ -58,12 +58,15 @@ figures.
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this section, and the records of its release build
-name it.
+Release 1.2 is commit b784177. A clean clone of it, built and checked by `make signoff`,
+gave SIGNOFF PASS for all three configurations with the figures above, the final DEFs of
+1.0 and 1.1 byte for byte those released and that of 1.2 byte for byte run 048's (run 049),
+and `signoff run signoff/propus_bme_power.toml --release` on that build is run 050. Both
+runs are recorded after the release commit.
 
 | Power | 1.1 | 1.2 | Runs |
 |---|---|---|---|
-| Workload run, as sign-off reads it | 116.4 mW | 92.9 mW | 042, 047 |
+| Workload run, as sign-off reads it | 116.4 mW | 92.9 mW | 042, 049 |
 | SRAM clock pins on it | 29.6 mW | 6.5 mW | 045, 047 |
 | Block rate, twenty blocks of the same run | 127.8 mW | 106.3 mW | 048 |
 
@@ -89,11 +92,11 @@ SRAM sinks, bounds the change and the workload power by goals, and proves the EC
 equal to the patched RTL.
 
 - Signed off by the sign-off command: function, logic, timing in func, shift and capture at
-  SS, TT and FF, layout, DRC and LVS, goals and record (run 047), and slack, clocks and
-  electrical again on the final layout (run 048).
+  SS, TT and FF, layout, DRC and LVS, goals, faults and record, first on the first ECO
+  layout with --record (run 047) and then on the clean build of the release (run 049).
 - Project checks on the final layout that pass: scan shift through every chain, four-state
   reset on the patched RTL and the netlist, utilization, threshold share, stage margins and
-  the views' read-back check (run 048).
+  the views' read-back check (runs 048 and 049).
 - Open: requirement 7, both parts (`signoff/pending`), so `make signoff` ends with one
   failed check, the measurements, and the block is released without being signed off.
 - Known limits, each with its reason in `doc/integration.rst`: those of 1.1, and that the
