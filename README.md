@@ -61,8 +61,8 @@ figures.
 Release 1.2 is commit b784177. A clean clone of it, built and checked by `make signoff`,
 gave SIGNOFF PASS for all three configurations with the figures above, the final DEFs of
 1.0 and 1.1 byte for byte those released and that of 1.2 byte for byte run 048's (run 049),
-and `signoff run signoff/propus_bme_power.toml --release` on that build is run 050. Both
-runs are recorded after the release commit.
+and `signoff run signoff/propus_bme_power.toml --release` on that build passed with nothing
+listed as open (run 050). Both runs are recorded after the release commit.
 
 | Power | 1.1 | 1.2 | Runs |
 |---|---|---|---|
