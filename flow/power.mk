@@ -4,7 +4,8 @@
 POWER_DIR := $(BUILD)/power
 POWER_SRC := $(POWER_DIR)/src
 POWER_DESIGN := eco/design-1.2.json
-POWER_PATCHES := $(sort $(wildcard eco/release-1.1-*.patch)) $(sort $(wildcard eco/release-1.2-*.patch))
+POWER_PATCHES := $(sort $(wildcard eco/release-1.1-*.patch)) $(sort $(wildcard eco/release-1.2-*.patch)) \
+  $(sort $(wildcard eco/release-1.2.1-*.patch))
 POWER_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['files']))")
 POWER_SDC := $(POWER_SRC)/constraints/propus_bme.implementation.sdc
 POWER_DONE := $(POWER_DIR)/src.done
@@ -19,7 +20,7 @@ power-src: $(POWER_DONE)
 $(POWER_DIR)/src.stamp: FORCE
 	@$(STAMP) $@ $(POWER_PATCHES) $(ECO_BASE)
 
-# The 1.1 patches and then the 1.2 patches apply to a fresh copy of the 1.0 sources and the reset
+# The 1.1 patches, the 1.2 patches and then the 1.2.1 bench patch apply to a fresh copy of the 1.0 sources and the reset
 # test, in a folder of its own, so that the copy of release 1.1 stays as it is.
 $(POWER_DONE): $(POWER_DIR)/src.stamp
 	rm -rf $(POWER_SRC) $@
