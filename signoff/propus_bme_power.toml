@@ -1,4 +1,5 @@
-# Sign-off of release 1.2 of propus_bme: the SRAM clock gating ECO on the routed database of release 1.1
+# Sign-off of release 1.2.1 of propus_bme: the SRAM clock gating ECO of release 1.2 on the routed
+# database of release 1.1, with power and drop judged at the block rate
 include = "signoff/propus_bme.limits.toml"
 design = "eco/design-1.2.json"
 
@@ -62,13 +63,26 @@ max = 10
 figure = "nets_rerouted"
 max = 500
 
-# The breakdown of release 1.1 gives 93.3 mW on the workload run with each SRAM clocked only in
-# its enabled cycles (a duty of 0.215 to 0.228). The bound leaves 1.7 mW for what the breakdown
-# does not count, the gates and the delay cells. It holds the whole run's average, as the 116.4 mW
-# of release 1.1 did, not the block rate.
+# Power and drop are judged at the block rate, over the steady part of the workload run. Run 048
+# read 106.3 mW on this layout over a window half a cycle later than the bench's, and the bound
+# leaves 1.7 mW, as release 1.2 left above its estimate. The whole run's average (92.9 mW) is
+# below it, so a run that lost the window would pass this goal but not those on the window.
 [[goal]]
 figure = "power_mw"
-max = 95.0
+max = 108.0
+
+# The window below is the bench's steady part, from the edge that takes the fifth vector of the
+# workload run to the edge that takes its last (19 blocks at 96 cycles). These fail when the bench
+# moves its steady part more than one core_clk period away from the window.
+[[goal]]
+figure = "bench_steady_start_ns"
+min = 963.994
+max = 965.812
+
+[[goal]]
+figure = "bench_steady_end_ns"
+min = 2622.010
+max = 2623.828
 
 # SRAMs
 [[macro]]
@@ -140,9 +154,11 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "reset assertion reaches the synchronous resets at once through each synchronizer's clear; a flop that samples the change may be unsettled for one cycle and takes its reset value at the next edge while the reset is held, and the ports are held low by the synchronizer stages meanwhile; the core side of the configuration takes the register reset from a flop after its synchronizer; release is synchronous"
 
-# Workload for power
+# Workload for power, over the steady part that the bench prints
 [power]
 workload = "test=workload"
+from_ns = 964.903
+to_ns = 2622.919
 
 # Faults of the SRAM clock gates, which the testbench's SRAM clock check must catch
 [[fault]]
