@@ -92,7 +92,7 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/scripts/netlist.tcl
 	LAYOUT_STAGE=$* $(LAYOUT_RUN) flow/scripts/netlist.tcl > $(LAYOUT_DIR)/logs/netlist.$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/netlist.$*.log; exit 1; }
 
-# Landing checks: the function checks of 1.0 and of the patched designs of 1.1 and 1.2, the flow
+# Landing checks: the function checks of 1.0 and of the patched designs of 1.1 and 1.2.1, the flow
 # through placement, equivalence of the placed netlist and of the patched netlists, the early
 # sign-off run on the placed layout and the floorplan targets.
 CI_OUT := $(BUILD)/signoff
@@ -115,14 +115,14 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# Sign-off: whole runs of the sign-off command on releases 1.0, 1.1 and 1.2, the final DEFs of 1.0
-# and 1.1 against those released, then the project's own scripts on the final netlist and
-# database of 1.2, which the hand-off views come from.
+# Sign-off: whole runs of the sign-off command on releases 1.0, 1.1 and 1.2.1, the final DEFs of
+# 1.0, 1.1 and 1.2 against those released, then the project's own scripts on the final netlist
+# and database of 1.2, which the hand-off views come from.
 signoff: all
 	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
 	  "signoff-1.0=signoff run $(CONFIG)" \
 	  "signoff-1.1=signoff run $(ECO_CONFIG)" \
-	  "signoff-1.2=signoff run $(POWER_CONFIG)" \
+	  "signoff-1.2.1=signoff run $(POWER_CONFIG)" \
 	  "released-defs=md5sum -c runs/released-defs.md5" \
 	  "scan=$(MAKE) --no-print-directory power-scan-sim" \
 	  "reset=$(MAKE) --no-print-directory power-reset-sim" \
