@@ -35,6 +35,10 @@ written, one reviewer who had no part in it read it against the requirements, th
 databases and tables and the 1.1 sign-off reports, and ran its own timing and simulation
 probes, which gave R44 to R52.
 
+Release 1.2.1 changes no design and had no review of its own. Its one finding, R53, came
+from setting the 1.2 sign-off figures beside the power at the block rate that run 048
+measured.
+
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
 the ports, so the runs against the reference model catch a wrong pixel only where it
@@ -558,6 +562,19 @@ changes the result. Distinct band content makes that likely, not certain.
      - Minor
      - The sections are updated, and every figure names its run.
      - The records of runs 045 to 048.
+   * - R53
+     - Power and static drop of releases 1.0 to 1.2 were judged on the average of the
+       whole workload run, a third of which is the band's preload, the drain and idle
+       cycles. On the 1.2 layout that reads 92.9 mW and 2.20% on VSS, while the block
+       draws 106.3 mW at the block rate (run 048), so the drop was judged on about 13% less
+       current than the block draws in operation.
+     - Major
+     - Release 1.2.1 signs off power and drop over the run's steady part, 19 blocks at
+       96 cycles, which the bench prints and checks, with goals that fail when the bench
+       and the configured window part by more than a clock period (Propus-BME plan,
+       Release 1.2.1 power at the block rate).
+     - Runs 051 (window, its check failing on a held vector, a moved bound failing) and
+       052 (106.3 mW, 1.87% on VDD and 2.43% on VSS).
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64

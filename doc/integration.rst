@@ -20,10 +20,11 @@ chip enable, which saves about a fifth of the block's power, as a second ECO on 
 layout, and its database is the final layout. Each ECO adds its cells on free sites and
 routes again only the nets it touches, so the outline, the pins, the supply grid and the
 place of every earlier cell stay as they were. Release 1.2 replaces the ten leaf buffers
-of the SRAM clocks with the gates and adds delay cells ahead of 23 SRAM data inputs, and
+of the SRAM clocks with the gates and adds delay cells ahead of 30 SRAM data inputs, and
 the rest of the clock tree stays as built. Nothing at the ports or in the registers
 changes from 1.1 to 1.2. The sign-off of the final layout in func, shift and capture at
-SS, TT and FF passes every check (run 047).
+SS, TT and FF passes every check (run 047). Release 1.2.1 signs off the same layout with
+its power and drop read at the block rate (run 052).
 The block is still not signed off, because both targets of the specification's layer RC
 requirement are missed (see Known limitations).
 
@@ -687,11 +688,13 @@ Power
 -----
 
 The testbench's sustained workload gives the activity, and sign-off reads the block's
-power from it at TT in func. The workload run is 2,995 ns, 3,295 ``core_clk`` cycles, of
-which about a third are the band's preload at the start and the drain and idle cycles at
-the end. Sign-off's figure and the goal of release 1.2 are the average over the whole run,
-as in releases 1.0 and 1.1. The block rate is read from the same run with a window from
-965.4 to 2,623.4 ns, which holds twenty blocks at 96 cycles each (run 048).
+power from it at TT in func. From release 1.2.1 it reads the steady part of the workload
+run, from 964.903 to 2,622.919 ns, which holds 19 blocks at 96 cycles each and no preload,
+drain or idle cycle (Propus-BME plan, Release 1.2.1 power at the block rate). There the
+block draws 106.3 mW (run 052), and a chip budget should take that figure. The whole
+run, 2,995 ns or 3,290 ``core_clk`` cycles, a third of which is the band's preload at the
+start and the drain and idle cycles at the end, averages 92.9 mW (run 049). That average
+is what releases 1.0 to 1.2 judged, and their configurations still do.
 
 .. list-table:: Power of the workload before and after the SRAM clock gates
    :header-rows: 1
@@ -700,7 +703,7 @@ as in releases 1.0 and 1.1. The block rate is read from the same run with a wind
      - 1.1, whole run
      - 1.2, whole run
      - 1.1, block rate
-     - 1.2, block rate
+     - 1.2, block rate (signed off)
    * - SRAMs, the specification's 5 mW each
      - 50.0 mW
      - 50.0 mW
@@ -740,8 +743,10 @@ as in releases 1.0 and 1.1. The block rate is read from the same run with a wind
      - 042, 045
      - 047
      - 048
-     - 048
+     - 048, 052
 
+The block-rate parts come from run 048, whose window started half a cycle later than the
+one above, and run 052 reads the same 106.3 mW over the signed-off window.
 In 1.1 every SRAM clock pin toggles on both edges of every cycle and takes 1.345 pJ an
 edge, 2.96 mW for each SRAM. From 1.2 an SRAM is clocked only in the cycles in which its
 chip enable is high, 21.5 to 22.8% of the whole run and 28 to 30% at the block rate, and
@@ -779,18 +784,21 @@ block's.
 IR drop
 -------
 
-The specification allows 3% static drop per rail. Sign-off computes the drop at the
-workload's power, so each SRAM draws its estimated 8.1 mW in it. On the 1.0 layout it
-reads 1.76% (12.3 mV) on VDD and 2.26% (15.8 mV) on VSS, both worst in the top row of the
-center channel, at x = 225.2 and 223.6 um (run 033). The 1.1 database reads the same,
-at the same places (run 042). With the SRAM clocks gated the workload draws less, and the
-1.2 database reads 1.69% (11.8 mV) on VDD and 2.20% (15.4 mV) on VSS at x = 224.6 and
-223.6 um (run 047). Sign-off takes its percentages of 0.7 V, so its 3% is 21 mV.
+The specification allows 3% static drop per rail. Sign-off computes the drop at the power
+that it reads, which from release 1.2.1 is the block rate's. There the 1.2 layout drops
+1.87% (13.1 mV) on VDD and 2.43% (17.0 mV) on VSS, both worst in the top row of the center
+channel, at x = 224.6 and 223.6 um (run 052). Sign-off takes its percentages of 0.7 V,
+so its 3% is 21 mV.
+
+Over the whole run's average, as releases 1.0 to 1.2 judged it, the same layout reads
+1.69% (11.8 mV) on VDD and 2.20% (15.4 mV) on VSS at the same places (run 047). The 1.0
+layout read 1.76% (12.3 mV) and 2.26% (15.8 mV) at x = 225.2 and 223.6 um (run 033), and
+the 1.1 database the same (run 042).
 
 The block's own analysis takes the supply as ideal along its M9 straps. In the chip the
 drop of the top's grid to those straps adds to the block's, so the two levels must share
-the 3%. On the 1.0 layout the block leaves the top 1.24 points (about 8.7 mV) on VDD and
-0.74 points (about 5.2 mV) on VSS. For example, a top grid that loses 6 mV on VSS to the
+the 3%. At the block rate the block leaves the top 1.13 points (about 7.9 mV) on VDD and
+0.57 points (about 4.0 mV) on VSS. For example, a top grid that loses 5 mV on VSS to the
 block's pins would take the total over the limit. The block's share must be agreed with
 the chip, and the block's grid is then checked against that share rather than the whole
 limit.
@@ -819,10 +827,10 @@ Known limitations
 * **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus its
   Liberty's clock-pin energy in the cycles it is clocked, 0.8 mW on the workload run of
   release 1.2 (3.1 mW in 1.1), so power and IR results are estimates (see Power).
-* **Power is the workload run's average.** The figure that sign-off judges, and the goal of
-  release 1.2, average the whole workload run, a third of which is the band's preload and
-  the final drain. At the block rate the block draws 106.3 mW, not 92.9 mW (run 048), and
-  a chip budget should take that figure.
+* **Power of one workload.** Sign-off reads power and drop over 19 blocks of one block
+  row of the workload run, most with vectors near the scene's motion and the rest random.
+  Other picture content changes the SRAM duty and the logic's activity. The activity comes
+  from a run without cell delays, so glitch power is left out.
 * **Layer RC requirement open.** Both targets of the specification's layer RC
   requirement are missed on the 1.0 layout. Only 64.0% of the routed nets over 20 um
   have an estimated capacitance within 10% of extraction, against 90%, and 10 of the 500

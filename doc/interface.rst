@@ -655,6 +655,7 @@ Changes from release 1.1
 Release 1.2 gates the clock of each SRAM with its bank's chip enable to save power. Nothing
 at the ports, in the registers, in the latency or in the throughput changes, and every rule
 above holds for it as for release 1.1.
+Release 1.2.1 is the same design, signed off again with its power read at the block rate.
 
 Fetch unit obligations
 ======================

@@ -1664,3 +1664,76 @@ whose clock sinks change driver, excepted. Its goals hold cells moved and resize
 the trial, 40 with the seven delay cells that sign-off's reading added), cells removed at
 10, nets routed again at 500 (402 as sign-off counts them on the first ECO layout) and the
 workload's power at 95.0 mW. The final netlist is proven equal to the patched netlist.
+
+
+Release 1.2.1 power at the block rate
+=====================================
+
+Release 1.2.1 keeps the 1.2 layout exactly as released and signs off its power and its
+static drop at the block rate, over the steady part of the workload run. Releases 1.0 to
+1.2 judged both on the whole run's average. The design, the ECO stage and the layout do
+not change.
+
+Steady part of the workload run
+-------------------------------
+
+The workload run lasts 3,290 ``core_clk`` cycles (2,995 ns). It first loads the band, then
+sends 24 blocks of one row with each vector followed by its fills and ``refined_ready``
+held high, then drains the two blocks still in flight and idles for 300 cycles. Only the
+middle part runs at the rate the block is built for, and a third of the run lies outside
+it, so the whole run's average draws about 13% less current than the block does in
+operation.
+
+We take the steady part from the edge that takes the fifth vector to the edge that takes
+the last one, which is 964.903 to 2,622.919 ns, or 1,824 cycles and 19 blocks at 96 cycles
+each. The port takes a vector every 96 cycles from the first one on, but the latency of
+109 cycles spans two block periods, so the first block runs with the later stages empty.
+The bench's own throughput figure counts from the fifth block, which keeps well clear of
+that start, and we start the window there too.
+Ending at the last acceptance leaves out the drain and the idle cycles. Every period
+inside the window then holds one block entering the array and the tail of the block
+before it.
+
+The bench patch of the release (``eco/release-1.2.1-bench.patch``, applied after those of
+1.1 and 1.2) prints the two times as ``FIGURE steady_start_ns`` and ``FIGURE
+steady_end_ns`` in the workload run, and fails that run if any block inside the window is
+taken other than 96 cycles after the one before. The older rule of the run allows up to
+106 cycles, which would let idle cycles into the window. Both simulators print the same
+times, because the block rate does not depend on the vectors.
+
+The window is long enough for a stable figure. Read alone, its first nine blocks give
+106.1 mW and its last ten 106.5 mW, against 106.3 mW over the whole window (run 051), so
+the workload is not lengthened.
+
+Configuration
+-------------
+
+``signoff/propus_bme_power.toml`` takes the window as ``[power] from_ns`` and ``to_ns``.
+Two goals hold the bench's figures within one ``core_clk`` period (0.909 ns) of those
+bounds, so a bench change that moves its steady part fails the configuration rather than
+shifting the power onto other cycles. The power goal is set again from the block rate:
+run 048 read 106.3 mW over nearly the same window, and the bound of 108.0 mW leaves
+1.7 mW, as release 1.2 left above its estimate. The rest of the configuration is that of
+release 1.2. The configurations of releases 1.0 and 1.1 stay as released and judge the
+whole run's average.
+
+.. list-table:: Power and static drop of the 1.2 layout
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Power
+     - Drop, VDD
+     - Drop, VSS
+   * - Block rate, 964.903 to 2,622.919 ns (signed off)
+     - 106.3 mW
+     - 1.87%
+     - 2.43%
+   * - Whole workload run, 0 to 2,995 ns
+     - 92.9 mW
+     - 1.69%
+     - 2.20%
+
+The block-rate row is run 052's and the whole-run row run 049's. The drop stays below
+the specification's 3% on both rails at the block rate. Like every power figure of the
+block, both rows rest on the specification's 5 mW for each SRAM.
