@@ -48,3 +48,5 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 048,2026-12-20,4e2abce,power-final,24.3,0.0,2.8,0,0,24687,"final 1.2 ECO with 30 delay cells: slack, clocks, electrical pass; worst SRAM input hold 4.99 ps; moved-SRAM copy fails the goal; views, scan, reset pass; requirement 7 63.8%, 11 ends, 30.7 ps; block rate 127.81 mW (1.1) and 106.31 mW (1.2)"
 049,2026-12-20,b784177,signoff,24.3,0.0,2.8,0,0,24687,"release 1.2: make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 1.2 (31, record included); power 92.86 mW (goal 95); released DEFs of 1.0 and 1.1 byte for byte; scan, reset and views pass; measurements fail on requirement 7 alone"
 050,2026-12-20,b784177,release,24.3,0.0,2.8,0,0,24687,"release 1.2: signoff run --release on the 1.2 configuration of run 049's build: SIGNOFF PASS, 31 checks, nothing open; the requirement 7 rows are the project's own"
+051,2026-12-20,456bf65,power-window,,,,,,,"steady part of the workload run printed by the 1.2.1 bench patch: 964.903 to 2622.919 ns in both simulators (19 blocks at 96 cycles); 106.31 mW, drop 1.87% VDD and 2.43% VSS over it; halves 106.1 and 106.5 mW; a moved bound fails its goal; a vector held to 101 cycles fails the new check"
+052,2026-12-20,fbb5e30,power-signoff,24.3,0.0,2.8,0,0,24687,"whole sign-off of the 1.2.1 configuration with --record: SIGNOFF PASS, 30 checks; power 106.31 mW at the block rate (goal 108); drop 1.87% VDD, 2.43% VSS; 13 goals pass"

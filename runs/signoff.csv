@@ -43,16 +43,18 @@ propus_bme_power,bench_bank_1_4_enabled_cycles,740
 propus_bme_power,bench_core_cycles,3290
 propus_bme_power,bench_cycles_per_block,96
 propus_bme_power,bench_latency_cycles,109
-propus_bme_power,cell_area_um2,8982.83
+propus_bme_power,bench_steady_end_ns,2622.92
+propus_bme_power,bench_steady_start_ns,964.903
+propus_bme_power,cell_area_um2,8983.23
 propus_bme_power,core_area_um2,47812
 propus_bme_power,die_area_um2,50191.9
 propus_bme_power,excepted_endpoints,26258
 propus_bme_power,exceptions,14
-propus_bme_power,hold_slack_ns,0.00239
+propus_bme_power,hold_slack_ns,0.002806
 propus_bme_power,max_delays_ns,10.909
 propus_bme_power,period_ns,0.909
-propus_bme_power,power_mw,92.8533
-propus_bme_power,setup_slack_ns,0.024129
+propus_bme_power,power_mw,106.309
+propus_bme_power,setup_slack_ns,0.024256
 propus_bme_power,synth_cells,46601
 propus_bme_power,timed_endpoints,92799
-propus_bme_power,wire_length_um,614624
+propus_bme_power,wire_length_um,614691
