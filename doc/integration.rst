@@ -747,6 +747,7 @@ is what releases 1.0 to 1.2 judged, and their configurations still do.
 
 The block-rate parts come from run 048, whose window started half a cycle later than the
 one above, and run 052 reads the same 106.3 mW over the signed-off window.
+
 In 1.1 every SRAM clock pin toggles on both edges of every cycle and takes 1.345 pJ an
 edge, 2.96 mW for each SRAM. From 1.2 an SRAM is clocked only in the cycles in which its
 chip enable is high, 21.5 to 22.8% of the whole run and 28 to 30% at the block rate, and
@@ -825,8 +826,9 @@ Known limitations
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.
 * **Estimated SRAM power.** Each SRAM counts as 5 mW from the specification plus its
-  Liberty's clock-pin energy in the cycles it is clocked, 0.8 mW on the workload run of
-  release 1.2 (3.1 mW in 1.1), so power and IR results are estimates (see Power).
+  Liberty's figures, mostly the clock pin's energy in the cycles it is clocked: 1.0 mW at
+  the block rate and 0.8 mW over the whole workload run of release 1.2 (3.1 mW in 1.1), so
+  power and IR results are estimates (see Power).
 * **Power of one workload.** Sign-off reads power and drop over 19 blocks of one block
   row of the workload run, most with vectors near the scene's motion and the rest random.
   Other picture content changes the SRAM duty and the logic's activity. The activity comes
