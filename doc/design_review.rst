@@ -574,7 +574,7 @@ changes the result. Distinct band content makes that likely, not certain.
        and the configured window part by more than a clock period (Propus-BME plan,
        Release 1.2.1 power at the block rate).
      - Runs 051 (window, its check failing on a held vector, a moved bound failing) and
-       052 (106.3 mW, 1.87% on VDD and 2.43% on VSS).
+       052 to 054 (106.3 mW, 1.87% on VDD and 2.43% on VSS).
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64

@@ -41,15 +41,21 @@ The 1.0 and 1.1 configurations stay as released and judge the whole run's averag
      - 106.3 mW
      - 1.87%
      - 2.43%
-     - 052
+     - 052, 053
    * - Whole workload run (releases 1.0 to 1.2)
      - 92.9 mW
      - 1.69%
      - 2.20%
      - 049
 
-- Signed off by the sign-off command: every check of the 1.2.1 configuration with
-  --record (run 052).
+Release 1.2.1 is commit bb24342. A clean clone of it, built and checked by ``make
+signoff``, gave SIGNOFF PASS for the 1.0, 1.1 and 1.2.1 configurations, with the final DEFs
+of 1.0, 1.1 and 1.2 byte for byte those released (run 053), and ``signoff run
+signoff/propus_bme_power.toml --release`` on that build passed with nothing listed as open
+(run 054). Both runs are recorded after the release commit.
+
+- Signed off by the sign-off command: every check of the 1.2.1 configuration, first with
+  --record (run 052) and then on the clean build of the release (run 053).
 - Open: requirement 7, both parts (``signoff/pending``), as in every release.
 - Known limits, each with its reason in Propus-BME integration notes: those of 1.2, and
   that the window is one block row of one workload.

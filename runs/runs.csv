@@ -50,3 +50,5 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 050,2026-12-20,b784177,release,24.3,0.0,2.8,0,0,24687,"release 1.2: signoff run --release on the 1.2 configuration of run 049's build: SIGNOFF PASS, 31 checks, nothing open; the requirement 7 rows are the project's own"
 051,2026-12-20,456bf65,power-window,,,,,,,"steady part of the workload run printed by the 1.2.1 bench patch: 964.903 to 2622.919 ns in both simulators (19 blocks at 96 cycles); 106.31 mW, drop 1.87% VDD and 2.43% VSS over it; halves 106.1 and 106.5 mW; a moved bound fails its goal; a vector held to 101 cycles fails the new check"
 052,2026-12-20,fbb5e30,power-signoff,24.3,0.0,2.8,0,0,24687,"whole sign-off of the 1.2.1 configuration with --record: SIGNOFF PASS, 30 checks; power 106.31 mW at the block rate (goal 108); drop 1.87% VDD, 2.43% VSS; 13 goals pass"
+053,2026-12-21,bb24342,signoff,24.3,0.0,2.8,0,0,24687,"release 1.2.1: make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 1.2.1 (31, record included); 106.31 mW and drops 1.87%/2.43% at the block rate; final DEFs of 1.0, 1.1 and 1.2 byte for byte; scan, reset and views pass; measurements fail on requirement 7 alone; make ci beside it 13 passed in 982 s"
+054,2026-12-21,bb24342,release,24.3,0.0,2.8,0,0,24687,"release 1.2.1: signoff run --release on the 1.2.1 configuration of run 053's build: SIGNOFF PASS, 31 checks, nothing open"

@@ -9,13 +9,16 @@ block is one flat level, `propus_bme`, on ASAP7 at 1.1 GHz, with ten 64x256 SRAM
 
 ![Routed layout of releases 1.2 and 1.2.1](runs/048-power-layout.png)
 
-**Status: release 1.2.1, not signed off.** Release 1.2.1 is the layout of
+**Status: release 1.2.1, commit bb24342, not signed off.** Release 1.2.1 is the layout of
 release 1.2, byte for byte, signed off with its power and static drop read at the block
 rate, over the steady part of the testbench's workload run. Releases 1.0 to 1.2 judged
 both on the average of the whole run, a third of which is preload, drain and idle cycles.
-The sign-off command passes every check of the 1.2.1 configuration in func, shift and
-capture at SS, TT and FF (run 052). The 1.0 and 1.1 configurations still judge the whole
-run's average, as released. The project's own targets of requirement 7, the layer RC
+A clean clone of that commit, built and checked by `make signoff`, passes every check of
+the 1.2.1 configuration in func, shift and capture at SS, TT and FF, and of the 1.0 and 1.1
+configurations beside it, which still judge the whole run's average as released, with the
+final DEFs of 1.0, 1.1 and 1.2 byte for byte those released (run 053).
+`signoff run signoff/propus_bme_power.toml --release` on that build passes with nothing
+open (run 054). The project's own targets of requirement 7, the layer RC
 correlation, are still missed, as in every release, and stand in `signoff/pending` with
 their figures and causes. Requirement 8 holds. What each release changed is in
 `doc/release_notes.rst`.
@@ -23,34 +26,34 @@ their figures and causes. Requirement 8 holds. What each release changed is in
 ## Targets and results
 
 Figures come from the runs named beside them, on the final layout of releases 1.2 and
-1.2.1, which is one layout. Run 052 is the sign-off of release 1.2.1, and runs 048 and 049
-measured the same layout. Run records are in `runs/`.
+1.2.1, which is one layout. Run 053 is the clean build and sign-off of release 1.2.1, and
+runs 048 and 049 measured the same layout. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 106 cycles per block | 96 | 052, bench workload run |
-| Latency without backpressure | at most 109 cycles | 109 | 052, bench workload run |
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.3 ps | 049 |
-| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +2.8 ps, SRAM inputs +5.0 ps | 049, 048 |
-| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +3,686.7 ps shift, +3,330.4 ps capture | 049 |
-| Reset pins in shift and capture, with the synchronizers' recovery and removal | slack ≥ 0, no multicycle path | met; no multicycle path | 049 |
-| Register port | 5 ns on reg_clk | met | 049 |
-| SLVT share | at most 35% of instances | 4.2% | 048 (`make power-measure`) |
-| Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 048 (`make power-measure`) |
-| Die area | at most 50,200 um² | 50,191.9 um² | 049 |
-| Static drop per rail at the block rate, SRAMs at 5 mW | at most 3% | 1.87% (VDD), 2.43% (VSS) | 052 |
+| Throughput | at most 106 cycles per block | 96 | 053, bench workload run |
+| Latency without backpressure | at most 109 cycles | 109 | 053, bench workload run |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty (func) | 909 ps, slack ≥ 0 | +24.3 ps | 053 |
+| Hold at FF, 10 ps uncertainty, func, shift and capture | slack ≥ 0 | +2.8 ps, SRAM inputs +5.0 ps | 053, 048 |
+| Shift and capture at 10 ns, SS setup | slack ≥ 0 | +3,686.7 ps shift, +3,330.4 ps capture | 053 |
+| Reset pins in shift and capture, with the synchronizers' recovery and removal | slack ≥ 0, no multicycle path | met; no multicycle path | 053 |
+| Register port | 5 ns on reg_clk | met | 053 |
+| SLVT share | at most 35% of instances | 4.2% | 053 (`make power-measure`) |
+| Starting utilization | 48% at 4:1 | 48.0%, core 437.2 x 109.4 um | 053 (`make power-measure`) |
+| Die area | at most 50,200 um² | 50,191.9 um² | 053 |
+| Static drop per rail at the block rate, SRAMs at 5 mW | at most 3% | 1.87% (VDD), 2.43% (VSS) | 053 |
 | Static drop per rail, whole workload run | | 1.69% (VDD), 2.20% (VSS) | 049 |
-| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 049 |
-| ECO change | no 1.1 cell moved; goals of the configuration | 0 moved or resized, 40 added, 10 removed, 434 nets routed again | 049 |
-| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 63.8% | 048 (`make power-measure`) |
-| 500 worst setup ends, estimated against extracted | within 20 ps | 11 ends over, worst 30.7 ps | 048 (`make power-measure`) |
-| Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 048 (`make power-measure`) |
-| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 049 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 100% | 049 |
-| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,601 synthesized, 54,614 placed without fill and taps | 049 |
-| Power at the block rate, 19 blocks of the workload run | about 100 mW planned | 106.3 mW, 60.2 mW of it SRAM (estimate) | 052 |
+| Signal layers | M1 to M7, M8 and M9 power only | routing check passes | 053 |
+| ECO change | no 1.1 cell moved; goals of the configuration | 0 moved or resized, 40 added, 10 removed, 434 nets routed again | 053 |
+| Estimated against extracted capacitance | 90% of nets > 20 um within 10% | 63.8% | 053 (`make power-measure`) |
+| 500 worst setup ends, estimated against extracted | within 20 ps | 11 ends over, worst 30.7 ps | 053 (`make power-measure`) |
+| Stage margins | no endpoint meeting its margin fails routed timing by over 20 ps | holds | 053 (`make power-measure`) |
+| DRC, LVS, router violations | clean | 0 judged markers, pass, 0 | 053 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100%, 100% | 053 |
+| Cells | about 50,000, at most 1.5 x 66,700 synthesized | 46,601 synthesized, 54,614 placed without fill and taps | 053, 049 |
+| Power at the block rate, 19 blocks of the workload run | about 100 mW planned | 106.3 mW, 60.2 mW of it SRAM (estimate) | 053 |
 | Power, whole workload run | | 92.9 mW, 58.1 mW of it SRAM (estimate) | 049 |
-| Hand-off views read back | pins, sides and port timing within 1 ps | pass, reset pins compared in capture only | 048 (`make power-check-views`) |
+| Hand-off views read back | pins, sides and port timing within 1 ps | pass, reset pins compared in capture only | 053 (`make power-check-views`) |
 
 At the block rate the SRAM share of the power is the 5 mW that the specification gives
 each of the ten SRAMs, and 8.5 mW that the SRAM's Liberty gives for its clock pins, clocked
