@@ -316,7 +316,7 @@ changes the result. Distinct band content makes that likely, not certain.
      - Serious
      - The gates take ``stage_n | test_mode``. In shift and capture every output is its
        flop, which takes the pin as a synchronous reset, so no path runs from a reset pin
-       to a port in any mode.
+       to a port in shift and capture.
      - Sign-off slack of the 1.1 configuration in shift and capture with no multicycle or
        test-mode false path on the reset pins, and its exceptions check (run 042). Bench run
        ``registers,weights,test_mode`` shows each output following its flop in test mode,

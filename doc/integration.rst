@@ -315,7 +315,8 @@ reset, the second ``core_clk`` edge after ``core_rst_n`` rises, at which its syn
 releases. Rr is the register side's, the second ``reg_clk`` edge after ``reg_rst_n``
 rises, and Rc is the ``core_clk`` edge at which the core side of the configuration leaves
 reset, the third after ``reg_rst_n`` rises. A transfer offered in the first cycle after
-the edge that ends its reset is taken at the edge given.
+the edge that ends its reset is taken at the edge given. For the register port that is the
+edge that raises ``config_ack``, and the requester samples it high at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +325,8 @@ the edge that ends its reset is taken at the edge given.
    * - Reset
      - ``fill_ready``
      - ``initial_ready``
-     - ``config_ack`` for a read or another write
-     - ``config_ack`` for a THRESHOLD or WEIGHT write
+     - Edge that raises ``config_ack``, read or another write
+     - Edge that raises ``config_ack``, THRESHOLD or WEIGHT write
    * - Core alone
      - R + 2
      - R + 2
@@ -361,11 +362,10 @@ Configuration
 THRESHOLD and the fifteen WEIGHT registers reset to the paper's values, so an engine
 with defaults can run without any register write. Every accepted THRESHOLD or WEIGHT
 write starts an update into the core, and a further write to either is acknowledged
-only after that update has completed. An update takes about five ``reg_clk`` cycles and
-five ``core_clk`` cycles, which is 6 to 8 ``reg_clk`` cycles at the func clocks and about
-30 when ``core_clk`` runs at a quarter of ``reg_clk``. Writing all sixteen registers at
-the func clocks therefore takes up to about 130 ``reg_clk`` cycles, or 1.3 us. The core
-takes a copy only in a cycle in which it accepts no vector, and each block uses one
+only after that update has completed, at most 8 ``reg_clk`` cycles later at the func
+clocks (the bounds at other ratios are in Propus-BME interface, Register port protocol).
+Writing all sixteen registers at the func clocks therefore takes up to about 130
+``reg_clk`` cycles, or 1.3 us. The core takes a copy only in a cycle in which it accepts no vector, and each block uses one
 consistent set of values.
 
 When a block must see the new values for certain, software writes the registers, reads
@@ -398,8 +398,9 @@ which it sends them sets the rate:
      - The fills are written by about E88 of block m - 1, and vector m is taken at
        E96, the engine's own limit.
    * - Right after vector m - 1, all tiles of one frame first
-     - about 106
-     - Only one write queue drains at a time.
+     - Not bounded by the engine
+     - Only one write queue drains at a time, so the rate depends on how the fills meet
+       the search's bank reads.
    * - Right after vector m - 2
      - about 180
      - The columns lie in block m - 2's range, so the first fill is held until that
@@ -409,8 +410,7 @@ which it sends them sets the rate:
 
 The 96 cycles assume that ``refined_ready`` stays high and that no register is written.
 The specification's budget is 106 cycles per block. The bench run ``workload`` gives the
-96 cycles (run 033), ``fill_hold`` shows the 180 (run 027), and the figure of about 106 is
-derived from the pipeline.
+96 cycles (run 033), and ``fill_hold`` shows the 180 (run 027).
 
 A row reload may start only after the row's last vector has been taken, and a core reset
 needs a full reload. The engine does not detect a broken order rule, and it returns a
@@ -426,8 +426,8 @@ The register port is a request/acknowledge port on ``reg_clk`` with a 12-bit byt
 address and 32-bit data, and its map is in Propus-BME interface, Registers. The
 requester raises ``config_req`` with ``config_write``, ``config_addr`` and
 ``config_wdata`` and holds all of them until it samples ``config_ack`` high.
-``config_ack`` is high for exactly one cycle, and ``config_rdata`` carries the read data
-in that cycle and 0 otherwise. A read is acknowledged in the cycle after the request is
+``config_ack`` is high for exactly one cycle, and ``config_rdata`` is as given in the port
+table of Propus-BME interface. A read is acknowledged in the cycle after the request is
 seen. A request seen while ``config_ack`` is high is not a new one, so back-to-back
 accesses take two cycles each at best. Unmapped addresses read 0 and ignore writes.
 
@@ -575,7 +575,7 @@ paths fall under the bound from the pin. In shift and capture their recovery and
 are timed against the test clocks, and the ECO put delay cells ahead of the clears to give
 removal its margin. Release 1.0 left these checks out in the test modes, and it gave the
 paths from the reset pins to the gated outputs two test cycles on a tester rule. Release
-1.1 has no path from a reset pin to an output port in any mode (see Test).
+1.1 has no path from a reset pin to an output port in shift and capture (see Test).
 
 The func models get these pins wrong. They time each reset pin as a clocked input, so
 they take off the clock latency inside the block, which the bound from the pin does not.
@@ -809,9 +809,9 @@ Known limitations
 =================
 
 * **THRESHOLD and WEIGHT writes wait while core_clk is stopped.** While ``core_clk`` is
-  stopped, such a write is acknowledged only if no update is in progress and no register
-  reset has come since the clock stopped, and the update it starts then waits for the
-  clock. Any other THRESHOLD or WEIGHT write waits until ``core_clk`` runs again, and the
+  stopped, in a reset or out of one, such a write is acknowledged only if no update is in
+  progress and no register reset has come since the clock stopped, and the update it starts
+  then waits for the clock. Any other THRESHOLD or WEIGHT write waits until ``core_clk`` runs again, and the
   requester holds the port until it is acknowledged. Reads and the other writes are
   acknowledged as usual. Software should not write these registers while ``core_clk`` may
   be stopped, and a bus bridge with a time-out must allow for the wait.

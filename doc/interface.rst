@@ -130,7 +130,8 @@ Ports
      - out
      - 32
      - reg
-     - Read data while ``config_ack`` is high, 0 otherwise
+     - Read data while ``config_ack`` acknowledges a read, and 0 otherwise, a write's
+       acknowledge included
    * - ``scan_en``
      - in
      - 1
@@ -304,10 +305,11 @@ writes, and bits outside the listed fields read 0 and ignore writes.
      - [15:0] weight of class c (0 to 2) at ring r (0 to 4)
      - see the table below
 
-update_pending is 1 from the acknowledge of a THRESHOLD or WEIGHT write until the core has
-taken a copy that contains the value, and 0 otherwise. It reads 0 from the end of a register
-reset on, because a register reset returns the core's copy to the defaults too (see Resets for
-a clock stopped during the reset). core_configured always
+update_pending reads 1 from the acknowledge of a THRESHOLD or WEIGHT write until the
+register side has seen the core's acknowledge of the copy that contains the value, at most
+4 ``reg_clk`` plus 4 ``core_clk`` cycles later in RTL simulation, and 0 otherwise. It reads
+0 from the end of a register reset on, because a register reset returns the core's copy to
+the defaults too (see Resets for a clock stopped during the reset). core_configured always
 reads 1, because the core's copy holds a complete set of values at all times. It is kept so
 that software written for release 1.0, which waits for it after a reset, runs unchanged. With
 nothing being written, STATUS therefore reads 0x0000_0002 at every access, the first one
@@ -379,9 +381,11 @@ the same way and has no effect.
 A write to THRESHOLD or WEIGHT is acknowledged in the same way when no core update is
 in progress. The register takes the new value at the edge that raises ``config_ack``,
 and the write starts a core update. While an update is in progress, a further THRESHOLD or
-WEIGHT write is not acknowledged until the update has completed. An update takes about five
-``reg_clk`` cycles and five ``core_clk`` cycles, which is 6 to 8 ``reg_clk`` cycles at the
-func clocks and about 30 when ``core_clk`` runs at a quarter of ``reg_clk``. It also
+WEIGHT write is not acknowledged until the update has completed. In RTL simulation, a
+THRESHOLD or WEIGHT write that waits for an update is acknowledged more than 6 ``reg_clk``
+plus 4 ``core_clk`` cycles and at most 8 ``reg_clk`` plus 7 ``core_clk`` cycles after the
+write before it, which is 8 ``reg_clk`` cycles at the func clocks, and more than 22 and at
+most 36 when ``core_clk`` runs at a quarter of ``reg_clk``. An update also
 completes while the core is held in reset, so only a stopped ``core_clk`` holds it up. Reads
 and the other writes are never delayed, by an update or by the core.
 
@@ -441,9 +445,12 @@ offered.
 
 It thus falls after every vector taken, after every fill taken, when two results are
 outstanding, when a copy is wanted, and at a core reset. Without configuration traffic
-its value is predictable cycle by cycle, also after a core reset. A copy is wanted at a time set by the
-synchronizers between the clocks, so around a register write a testbench must allow
-``initial_ready`` to be low for a cycle or two more than the other rules give.
+and while no block is between its E0 and its E98, its value is predictable cycle by cycle,
+also after a core reset, because the fill path then empties at the times given under
+fill_ready. While a block searches, a fill's wait depends on the block's bank reads. A
+copy is wanted at a time set by the synchronizers between the clocks, so around a register
+write a testbench must allow ``initial_ready`` to be low for a cycle or two more than the
+other rules give.
 
 fill_ready
 ----------
@@ -453,10 +460,14 @@ two-entry write queue of its frame, and a queue head is written when its bank is
 being read by the search.
 
 * A fill in the register leaves for its queue at the first edge at which the queue has
-  room and the fill is not held. ``fill_ready`` is high at an edge when the register
-  was empty after the edge before, and low at an edge at which a fill stays in the
-  register. With nothing held and the queues draining, the port takes one fill per
-  cycle.
+  room and the fill is not held. With no block between its E0 and its E98, a queue head
+  is written at the edge after it enters its queue, so a fill taken at edge T has left
+  the fill path after T + 2, and ``initial_ready`` can be high at T + 3. While a block
+  searches, the wait depends on its bank reads.
+* ``fill_ready`` is high at an edge if the register was empty after the edge before, or
+  if its fill leaves at this edge and no vector was taken at the edge before, and low
+  otherwise. With nothing held and the queues draining, the port therefore takes one
+  fill per cycle except at the edge after a vector is taken.
 * A fill is held when its natural tile column tx lies in the range of a taken block
   whose search has not ended. For a block with b = bx mod 8 the range is the columns
   with (tx - 2b + 6) mod 16 < 14, which is tile columns 2b - 6 to 2b + 7 modulo 16, in
@@ -519,7 +530,8 @@ Requests that meet
    * - A fill and a vector at the same edge
      - Both are taken, and the block does not see the fill. If the fill's column is in
        the block's range it is held until the block's E98. ``initial_ready`` is low at
-       the next edge.
+       the next edge, and ``fill_ready`` is low at the next edge, unless the fill has
+       ``fill_row`` 20 to 31.
    * - Register writes while blocks run
      - Each block uses one consistent set of thresholds and weights, the core's copy at
        its E0. A block taken before a write is acknowledged uses an older set. A block
@@ -567,7 +579,9 @@ may still be taken at the first of these edges. From the next edge up to and inc
 
 A clock may be stopped while its reset is asserted. The logic behind it then takes its
 reset at the clock's first edges after it starts again, because the synchronizer holds the
-reset until two edges after the pin has risen.
+reset until two edges after the pin has risen. ``core_clk`` may also be stopped, low, while
+the core is out of reset. The core then holds its state and goes on from it when the clock
+returns, and the register port waits only as given below for a stopped ``core_clk``.
 
 Core reset alone
 ----------------
@@ -598,14 +612,16 @@ Register reset alone
 * Blocks in flight finish with the weights they carry. Fills, results and
   ``refined_valid`` run on.
 * ``config_ack`` is low up to and including Rr. A read, or a write to ID, STATUS or an
-  unmapped address, offered in the first cycle after Rr is acknowledged at Rr + 1. STATUS
-  reads 0x0000_0002 and every WEIGHT register reads its default at Rr + 1.
+  unmapped address, offered in the first cycle after Rr is seen at Rr + 1, the edge that
+  raises ``config_ack``. STATUS reads 0x0000_0002 and every WEIGHT register reads its
+  default in that access.
 * The two sides may leave reset far apart, or with one clock stopped, so after Rr the
   register side first waits until it sees the core side's acknowledge low and then sends
   the defaults to the core once, as an update. A THRESHOLD or WEIGHT write waits until that
-  update has completed. Offered in the first cycle after Rr, it is acknowledged at Rr + 11
-  in simulation at the func clocks, and later when ``core_clk`` is slower. Reads and other writes never wait. The update changes
-  nothing in the core, so update_pending reads 0 throughout, and ``initial_ready`` is low
+  update has completed. Offered in the first cycle after Rr, it is seen at Rr + 11, the
+  edge that raises ``config_ack``, in simulation at the func clocks, and later when
+  ``core_clk`` is slower. Reads and other writes never wait. The update changes nothing in
+  the core, so update_pending reads 0 throughout, and ``initial_ready`` is low
   for a cycle or two around its copy.
 * An update in progress at the reset is abandoned, and an acknowledge from before the reset
   is never taken for a new request, at any ratio of the two clocks.
@@ -628,8 +644,8 @@ flop, so ``initial_ready`` can be high while ``reg_rst_n`` holds the core side i
 Changes from release 1.0
 ------------------------
 
-* In shift and capture the outputs no longer pass through a reset gate, so no path runs
-  from a reset pin to an output port in any mode.
+* In shift and capture the outputs no longer pass through a reset gate, so in those modes
+  no path runs from a reset pin to an output port.
 * The core side of the configuration is reset by the register reset, through its own
   synchronizer on ``core_clk``, and no longer by the core reset. In release 1.0 a core
   reset returned the core's copy to the defaults and the register side then sent a copy,

@@ -298,10 +298,10 @@ The spare covers the rest of the work that competes for the vector port:
 * The 80 fills of the next block must be written before its vector is accepted. Sent
   right after the current vector with the frames alternating, they are all written by
   about E88, because the search reads a bank in fewer than a quarter of the slots.
-  Sending all tiles of one frame first takes about 106 cycles, because then only one
-  write queue drains. Sent one vector earlier, they fall in the range of the block
-  still searching, wait in the fill register until its E98 and hold back the vector
-  between, which costs most of the rate (Propus-BME interface, Fetch unit obligations).
+  Sending all tiles of one frame first is slower, because then only one write queue
+  drains (see Propus-BME integration notes, Band and vectors). Sent one vector earlier,
+  they fall in the range of the block still searching, wait in the fill register until its
+  E98 and hold back the vector between, which costs most of the rate (Propus-BME interface, Fetch unit obligations).
 * A configuration copy holds ``initial_ready`` low for a cycle or two.
 * At the start of a block row the band is reloaded. The first block reads 14 tile
   columns, which is 560 fills at one per cycle. A row of 480 blocks then takes about
