@@ -1,5 +1,6 @@
 # Testbench runs: `make bench` in Poppy, `make bench-verilator` in Verilator, and the same for
-# release 1.2's patched copy with `make power-bench` and `make power-bench-verilator`.
+# the patched copies of release 1.2 (`make power-bench`, `make power-bench-verilator`) and of
+# release 1.3 (`make handshake-bench`, `make handshake-bench-verilator`).
 # Every run gets the functional core_clk period last, as sign-off appends it.
 
 BENCH_DIR := $(or $(BUILD),build)/bench
@@ -87,4 +88,21 @@ power-bench: $(POWER_DONE)
 
 power-bench-verilator: $(POWER_DONE)
 	$(POWER_BENCH_MAKE) bench-verilator
+endif
+
+# Release 1.3's testbench in its patched copy, with the short register reset runs
+ifneq ($(HANDSHAKE_SRC),)
+BENCH_ARGS_reg_reset_short := +test=reg_reset_short
+BENCH_ARGS_reg_reset_short_slow := +test=reg_reset_short +reg_period_ns=97
+HANDSHAKE_BENCH_RUNS := $(BENCH_RUNS) reg_ratios clock_stops test_mode reg_reset_short reg_reset_short_slow
+HANDSHAKE_BENCH_MAKE = $(MAKE) --no-print-directory -C $(HANDSHAKE_SRC) -f $(CURDIR)/tools/bench.mk \
+  BUILD=$(CURDIR)/$(HANDSHAKE_DIR) BENCH_RUNS='$(HANDSHAKE_BENCH_RUNS)'
+
+.PHONY: handshake-bench handshake-bench-verilator
+
+handshake-bench: $(HANDSHAKE_DONE)
+	$(HANDSHAKE_BENCH_MAKE) bench
+
+handshake-bench-verilator: $(HANDSHAKE_DONE)
+	$(HANDSHAKE_BENCH_MAKE) bench-verilator
 endif
