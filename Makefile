@@ -62,7 +62,7 @@ views: synth
 
 include tools/tools.mk
 include flow/layout.mk
-# The hand-off views are release 1.2's, in build/views. Those of releases 1.0 and 1.1 go beside them.
+# The hand-off views are release 1.3's, in build/views. Those of releases 1.0, 1.1 and 1.2 go beside them.
 VIEWS_DIR ?= $(BUILD)/views-1.0
 
 # A run of the 1.0 rules on an ECO's folder leaves the ECOs' own rules out
@@ -71,15 +71,17 @@ include flow/eco.mk
 include tools/eco.mk
 include flow/power.mk
 include tools/power.mk
+include flow/handshake.mk
+include tools/handshake.mk
 endif
 -include flow/route.mk
 -include flow/measure.mk
 -include tools/bench.mk
 -include tools/tests.mk
 
-# The hand-off views come from the ECO database of release 1.2. The 1.0 layout and the 1.1 ECO
-# database that it starts from stay buildable for their own sign-off.
-all: $(LAYOUT_DIR)/final.gds eco-views power-views
+# The hand-off views come from the ECO database of release 1.3. The 1.0 layout and the 1.1 and
+# 1.2 ECO databases that it starts from stay buildable for their own sign-off.
+all: $(LAYOUT_DIR)/final.gds eco-views power-views handshake-views
 
 # Constraints and taps before routing, on the latest placed or synthesized design
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -92,7 +94,7 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb flow/scripts/netlist.tcl
 	LAYOUT_STAGE=$* $(LAYOUT_RUN) flow/scripts/netlist.tcl > $(LAYOUT_DIR)/logs/netlist.$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/netlist.$*.log; exit 1; }
 
-# Landing checks: the function checks of 1.0 and of the patched designs of 1.1 and 1.2.1, the flow
+# Landing checks: the function checks of 1.0 and of the patched designs of 1.1, 1.2.1 and 1.3, the flow
 # through placement, equivalence of the placed netlist and of the patched netlists, the early
 # sign-off run on the placed layout and the floorplan targets.
 CI_OUT := $(BUILD)/signoff
@@ -105,6 +107,8 @@ ci:
 	  "eco-equivalence=$(MAKE) --no-print-directory eco-equivalence" \
 	  "power-function=$(MAKE) --no-print-directory power-src && signoff run $(POWER_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/power-function" \
 	  "power-equivalence=$(MAKE) --no-print-directory power-equivalence" \
+	  "handshake-function=$(MAKE) --no-print-directory handshake-src && signoff run $(HANDSHAKE_CONFIG) --only design,bench,mutants,coverage --out $(CI_OUT)/handshake-function" \
+	  "handshake-equivalence=$(MAKE) --no-print-directory handshake-equivalence" \
 	  "placement=$(MAKE) --no-print-directory place" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_DIR)/place.v" \
@@ -115,19 +119,22 @@ ci:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# Sign-off: whole runs of the sign-off command on releases 1.0, 1.1 and 1.2.1, the final DEFs of
-# 1.0, 1.1 and 1.2 against those released, then the project's own scripts on the final netlist
-# and database of 1.2, which the hand-off views come from.
+# Sign-off: whole runs of the sign-off command on releases 1.0, 1.1, 1.2.1 and 1.3, the final DEFs
+# of 1.0, 1.1 and 1.2 against those released, equivalence of the 1.3 ECO's netlist with its RTL,
+# then the project's own scripts on the final netlist and database of 1.3, which the hand-off
+# views come from.
 signoff: all
 	CHECK_LOG_DIR=$(BUILD)/signoff-checks sh tests/ci.sh \
 	  "signoff-1.0=signoff run $(CONFIG)" \
 	  "signoff-1.1=signoff run $(ECO_CONFIG)" \
 	  "signoff-1.2.1=signoff run $(POWER_CONFIG)" \
+	  "signoff-1.3=signoff run $(HANDSHAKE_CONFIG)" \
 	  "released-defs=md5sum -c runs/released-defs.md5" \
-	  "scan=$(MAKE) --no-print-directory power-scan-sim" \
-	  "reset=$(MAKE) --no-print-directory power-reset-sim" \
-	  "measurements=$(MAKE) --no-print-directory power-measure" \
-	  "views=$(MAKE) --no-print-directory power-check-views"
+	  "eco-equivalence-1.3=$(MAKE) --no-print-directory handshake-equivalence HANDSHAKE_NETLIST=$(HANDSHAKE_LAYOUT_DIR)/final.v" \
+	  "scan=$(MAKE) --no-print-directory handshake-scan-sim" \
+	  "reset=$(MAKE) --no-print-directory handshake-reset-sim" \
+	  "measurements=$(MAKE) --no-print-directory handshake-measure" \
+	  "views=$(MAKE) --no-print-directory handshake-check-views"
 
 clean::
 	rm -rf $(TECH_CHECK_DIR) $(SYNTH_DIR) $(EQUIVALENCE_DIR)

@@ -107,9 +107,9 @@ $(POWER_LAYOUT_DIR)/eco.odb: $(POWER_LAYOUT_DIR)/eco.stamp
 	@grep -v "^removed\|^added" $(POWER_LAYOUT_DIR)/reports/clock_wires.txt
 
 # The final database, GDS, views, measurements and netlist checks of release 1.2 come from the
-# rules of release 1.0, run on its folder with its patched RTL and constraints, as for 1.1. The
-# hand-off views are release 1.2's.
-POWER_VIEWS_DIR := $(BUILD)/views
+# rules of release 1.0, run on its folder with its patched RTL and constraints, as for 1.1. Its
+# views go beside the hand-off views of release 1.3.
+POWER_VIEWS_DIR := $(BUILD)/views-1.2
 POWER_MAKE = $(MAKE) --no-print-directory ECO_FOLDER=1 LAYOUT_DIR=$(POWER_LAYOUT_DIR) LAYOUT_SDC=$(POWER_SDC) \
   VIEWS_DIR=$(POWER_VIEWS_DIR) LAYOUT_NETLIST=$(POWER_SYNTH_NETLIST) SYNTH_DIR=$(POWER_SYNTH_DIR) RTL='$(POWER_RTL)' \
   MEASURE_DIR=$(POWER_DIR)/measure MEASURE_ROUTED_STAGE=eco TESTS_DIR=$(POWER_DIR)/tests \
