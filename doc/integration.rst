@@ -289,7 +289,8 @@ at the clock edges as a synchronous reset, and every output follows its flop (se
      - THRESHOLD and WEIGHT return to their reset values on the register side and in the
        core's copy together, and an update in progress is abandoned. Blocks in flight
        finish with the weights they carry, and every block taken after the reset uses
-       the defaults or later values. ``initial_ready`` is low until the core side leaves
+       the defaults or later values, however short the pulse and whether or not
+       ``reg_clk`` runs. ``initial_ready`` is low until the core side leaves
        reset, and ``config_ack`` until the register side does. THRESHOLD and WEIGHT
        writes then wait for one update of the defaults.
      - Write the thresholds and weights again if the chip uses other values. Fills and
@@ -815,13 +816,6 @@ Known limitations
   requester holds the port until it is acknowledged. Reads and the other writes are
   acknowledged as usual. Software should not write these registers while ``core_clk`` may
   be stopped, and a bus bridge with a time-out must allow for the wait.
-* **A register reset with reg_clk stopped.** If ``reg_clk`` is stopped through a
-  register reset while ``core_clk`` runs, the core side can leave reset while the register
-  side still asks for a copy from before the reset. The core then takes the values from
-  before the reset, and blocks use them until ``reg_clk`` runs again and the register
-  side has sent the defaults. If ``reg_clk`` restarts within about two ``core_clk`` cycles
-  of the core side leaving reset, that copy can take the held words while they change, so
-  blocks can use a mixed set until then. Both clocks should run while ``reg_rst_n`` is low.
 * **Typical-only SRAM timing.** The SRAM model has a typical view only. It is derated by
   10% at both corners, so its 218 ps read becomes 240 ps and its 50 ps setup and hold
   become 55 ps. Every timing figure through an SRAM is an estimate.

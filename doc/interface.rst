@@ -624,7 +624,9 @@ Register reset alone
   the core, so update_pending reads 0 throughout, and ``initial_ready`` is low
   for a cycle or two around its copy.
 * An update in progress at the reset is abandoned, and an acknowledge from before the reset
-  is never taken for a new request, at any ratio of the two clocks.
+  is never taken for a new request, at any ratio of the two clocks. The core never copies
+  the abandoned update, however short the pulse on ``reg_rst_n``, also when no ``reg_clk``
+  edge falls inside it.
 
 Both resets, as at power-up, leave the block with the defaults on both sides and no
 update pending once the register side's update of the defaults has completed. While
@@ -632,10 +634,9 @@ update pending once the register side's update of the defaults has completed. Wh
 THRESHOLD or WEIGHT write is acknowledged and starts an update if none is in progress and
 no register reset has come since ``core_clk`` stopped, and otherwise waits until
 ``core_clk`` runs again. If ``reg_clk`` is stopped through a register reset while
-``core_clk`` runs, the core side may leave reset while the register side still asks for a
-copy from before the reset. The core then takes the values from before the reset, and
-blocks use them until ``reg_clk`` runs again and the register side's update of the
-defaults has completed.
+``core_clk`` runs, the core side leaves reset at Rc with the defaults and keeps them, and
+the register side takes its reset and makes its update of the defaults once ``reg_clk``
+runs again.
 
 In shift and capture ``test_mode`` bypasses the synchronizers and opens the port gates. Each
 reset pin then acts at the clock edges as a synchronous reset, and every output follows its
@@ -672,6 +673,9 @@ Release 1.2 gates the clock of each SRAM with its bank's chip enable to save pow
 at the ports, in the registers, in the latency or in the throughput changes, and every rule
 above holds for it as for release 1.1.
 Release 1.2.1 is the same design, signed off again with its power read at the block rate.
+Release 1.3 gates the configuration request into the core side with the register side's
+reset synchronizer, so the rules under Register reset alone hold for a pulse of any length
+on ``reg_rst_n`` and with ``reg_clk`` stopped. Nothing else changes.
 
 Fetch unit obligations
 ======================

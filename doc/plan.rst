@@ -635,10 +635,11 @@ writes wait in REQUEST and RELEASE, and after a register reset until the first u
 completed, which a copy-done flag marks. STATUS returns dirty as update_pending, and
 core_configured as a constant 1.
 
-On the core side, R arrives through a two-flop synchronizer. When it is 1 and A is 0 the
-core wants a copy, so it drops ``initial_ready``. At the next edge where the
-``initial_ready`` flop is 0 it copies all held registers into its shadow registers and
-sets A. A returns to 0 when the synchronized R is 0. A copy thus never falls on an edge
+On the core side, R arrives through a two-flop synchronizer, ANDed ahead of it with the
+register side's port gate (the second stage of the register side's reset synchronizer, or
+``test_mode``). When the synchronized R is 1 and A is 0 the core wants a copy, so it drops
+``initial_ready``. At the next edge where the ``initial_ready`` flop is 0 it copies all held
+registers into its shadow registers and sets A. A returns to 0 when the synchronized R is 0. A copy thus never falls on an edge
 that accepts a vector, and each block takes its class's five ring weights into the
 compare unit at E1, so a block never sees two configurations. The core reset holds the
 ``initial_ready`` flop at 0, so copies go on while the core is in reset.
@@ -655,9 +656,19 @@ after every register reset.
   is 0 it then raises R once, for the defaults. THRESHOLD and WEIGHT writes wait until that
   round is over.
 * The core side loads the defaults into the shadow copy and clears A and the request
-  synchronizer. It copies when it next sees R, which is the defaults' round or, where it
-  left reset before the register side, still the request from before the reset.
-* Either way the last copy before a THRESHOLD or WEIGHT write is accepted is the defaults'
+  synchronizer. It copies when it next sees R, which is always the defaults' round. The
+  register side drops R only at its first ``reg_clk`` edge in reset, but the gate ahead of
+  the synchronizer closes when ``reg_rst_n`` falls, since the stage is cleared by the pin,
+  and it opens again only at Rr, when R is already 0. A pulse that holds no ``reg_clk``
+  edge, or a register reset with ``reg_clk`` stopped, therefore shows the core side no
+  request from before the reset, though it leaves reset at Rc while the register side
+  still holds the abandoned update. The pin's path through the stage's clear to the
+  synchronizer is bounded by one ``core_clk`` period, like the core side's own reset
+  synchronizer, so the gate is closed well before Rc.
+* The gate's output changes with one input at a time, so the synchronizer sees a clean
+  level. It falls only with R or with the stage, and it rises only with R, because the
+  stage rises at Rr while R is 0 and R rises only after RELEASE.
+* The last copy before a THRESHOLD or WEIGHT write is accepted is the defaults'
   round, after both sides have been reset, so the shadow and the registers agree whenever
   update_pending reads 0 once a write has been acknowledged. A core side that takes its
   reset late, after the register side has raised R for the defaults, still copies them
@@ -694,15 +705,8 @@ port hung, and the register side's one-edge delay of the held words was safe onl
 and its synchronizer are gone in release 1.1, and the register side's copy-done flag now
 holds back THRESHOLD and WEIGHT writes alone.
 
-Release 1.1 has two limitations of its own. After a register reset, THRESHOLD and WEIGHT
-writes wait for the defaults' round, so they wait while ``core_clk`` is stopped. Reads never
-wait. And while ``reg_clk`` is stopped through a register reset with ``core_clk``
-running, the core can copy the values from before the reset and keep them until
-``reg_clk`` runs again and the round has been made. If ``reg_clk`` restarts within about
-two ``core_clk`` cycles of the core side leaving reset, that copy can even take the held
-words while they change to the defaults, and no reset of the core side follows to clear
-it, so blocks can use a mixed set until the round's copy. RTL simulation cannot show this
-case.
+After a register reset, THRESHOLD and WEIGHT writes wait for the defaults' round, so they
+wait while ``core_clk`` is stopped. Reads never wait.
 
 Test
 ====
