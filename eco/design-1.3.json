@@ -58,17 +58,15 @@
       "+test=workload",
       "+test=backpressure",
       "+test=frame_order,fill_ahead",
-      "+test=core_reset",
+      "+test=core_reset,reg_reset_short",
       "+test=reg_reset",
       "+test=registers,weights,test_mode",
-      "+test=alignments",
+      "+test=alignments,reg_reset_short +reg_period_ns=97",
       "+test=fill_hold",
       "+test=random +seed=1",
       "+test=random +seed=2 +reg_period_ns=0.613",
       "+test=reg_ratios",
-      "+test=clock_stops",
-      "+test=reg_reset_short",
-      "+test=reg_reset_short +reg_period_ns=97"
+      "+test=clock_stops"
     ]
   },
   "spec": "doc/interface.rst",
