@@ -30,6 +30,10 @@ BENCH_ARGS_reg_ratios := +test=reg_ratios
 BENCH_ARGS_clock_stops := +test=clock_stops
 BENCH_ARGS_test_mode := +test=test_mode
 
+# Tests that the testbench of release 1.3 adds
+BENCH_ARGS_reg_reset_short := +test=reg_reset_short
+BENCH_ARGS_reg_reset_short_slow := +test=reg_reset_short +reg_period_ns=97
+
 # The file list names the kit's cell models through $FLOW_HOME.
 BENCH_FLOW_CHECK := test -d "$$FLOW_HOME/platforms/asap7" || { echo "FLOW_HOME must hold the ASAP7 platform"; exit 1; }
 
@@ -92,8 +96,6 @@ endif
 
 # Release 1.3's testbench in its patched copy, with the short register reset runs
 ifneq ($(HANDSHAKE_SRC),)
-BENCH_ARGS_reg_reset_short := +test=reg_reset_short
-BENCH_ARGS_reg_reset_short_slow := +test=reg_reset_short +reg_period_ns=97
 HANDSHAKE_BENCH_RUNS := $(BENCH_RUNS) reg_ratios clock_stops test_mode reg_reset_short reg_reset_short_slow
 HANDSHAKE_BENCH_MAKE = $(MAKE) --no-print-directory -C $(HANDSHAKE_SRC) -f $(CURDIR)/tools/bench.mk \
   BUILD=$(CURDIR)/$(HANDSHAKE_DIR) BENCH_RUNS='$(HANDSHAKE_BENCH_RUNS)'
