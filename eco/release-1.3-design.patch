@@ -37,15 +37,3 @@ diff -ruN a/rtl/propus_bme.sv b/rtl/propus_bme.sv
      .data_out(update_request_sync)
    );
  
-diff -ruN a/constraints/propus_bme.common.sdc b/constraints/propus_bme.common.sdc
---- a/constraints/propus_bme.common.sdc
-+++ b/constraints/propus_bme.common.sdc
-@@ -143,6 +143,8 @@
-     set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
-     # Its synchronizer in the core domain gets one core_clk period, as the core reset's does
-     set_max_delay -ignore_clock_latency $core_period -from [get_ports reg_rst_n] -to [get_cells u_config_reset_sync.*]
-+    # It also closes the request into the core side, which must be low when that side leaves reset
-+    set_max_delay -ignore_clock_latency $core_period -from [get_ports reg_rst_n] -to [get_cells u_request_sync.first_stage*]
-     # core_rst_n is asynchronous in operation, so it has no hold check
-     set_false_path -hold -from [get_ports core_rst_n]
-     # reg_rst_n is asynchronous in operation, so it has no hold check
