@@ -39,6 +39,9 @@ Release 1.2.1 changes no design and had no review of its own. Its one finding, R
 from setting the 1.2 sign-off figures beside the power at the block rate that run 048
 measured.
 
+Release 1.3 mends R54, which an RTL simulation of release 1.2.1 with a register reset pulse
+too short to hold a ``reg_clk`` edge showed. It had no review of its own.
+
 The last column names the bench runs of the top-level testbench and the flow runs in
 runs/ that cover each finding. The bench sees only the chosen location and its cost at
 the ports, so the runs against the reference model catch a wrong pixel only where it
@@ -575,6 +578,21 @@ changes the result. Distinct band content makes that likely, not certain.
        Release 1.2.1 power at the block rate).
      - Runs 051 (window, its check failing on a held vector, a moved bound failing) and
        052 to 054 (106.3 mW, 1.87% on VDD and 2.43% on VSS).
+   * - R54
+     - A ``reg_rst_n`` pulse with no ``reg_clk`` edge in it, during the request of a
+       THRESHOLD or WEIGHT update, released the core side of the configuration at Rc while
+       the register side still requested. The core copied the abandoned words, and blocks
+       used them until the register side's round of the defaults, about 60 ``core_clk``
+       cycles at the func clocks and several blocks with a slow ``reg_clk``. The chip
+       owes the pins only a clean edge, so such a pulse is allowed. A register reset with
+       ``reg_clk`` stopped had the same cause.
+     - Serious
+     - Release 1.3 gates the request into the core side with the register side's reset
+       synchronizer stage, which the pin clears at once (Propus-BME plan, Configuration
+       handshake and Release 1.3 ECO).
+     - Bench run ``reg_reset_short`` at the func clocks and at ``reg_clk`` 97 ns, with
+       ``reg_clk`` running and stopped, failing on 1.2.1 and passing on 1.3 in both
+       simulators (run 055), and the 1.3 sign-off (runs 056 to 059).
 
 The review also worked the following through and found them sound: the bank map
 (distinct banks for three adjacent tiles across the wrap and for five stacked tiles, 64

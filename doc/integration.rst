@@ -17,19 +17,22 @@ test (Propus-BME plan, Test). Release 1.1 changes how the ports close on reset a
 the register reset reaches the core side of the configuration. It is made as a functional
 ECO on the 1.0 layout of run 032. Release 1.2 gates the clock of each SRAM with its bank's
 chip enable, which saves about a fifth of the block's power, as a second ECO on the 1.1
-layout, and its database is the final layout. Each ECO adds its cells on free sites and
-routes again only the nets it touches, so the outline, the pins, the supply grid and the
-place of every earlier cell stay as they were. Release 1.2 replaces the ten leaf buffers
-of the SRAM clocks with the gates and adds delay cells ahead of 30 SRAM data inputs, and
-the rest of the clock tree stays as built. Nothing at the ports or in the registers
-changes from 1.1 to 1.2. The sign-off of the final layout in func, shift and capture at
-SS, TT and FF passes every check (run 047). Release 1.2.1 signs off the same layout with
-its power and drop read at the block rate (run 052).
+layout. Release 1.3 closes the configuration request into the core side as soon as
+``reg_rst_n`` falls, as a third ECO on the 1.2 layout, and its database is the final
+layout. Each ECO adds its cells on free sites and routes again only the nets it touches, so
+the outline, the pins, the supply grid and the place of every earlier cell stay as they
+were. Release 1.2 replaces the ten leaf buffers of the SRAM clocks with the gates and adds
+delay cells ahead of 30 SRAM data inputs, and the rest of the clock tree stays as built.
+Release 1.3 adds two cells and leaves the clock tree alone. Nothing at the ports or in the
+registers changes from 1.1 to 1.3, and from 1.2.1 on power and drop are read at the block
+rate. The sign-off of the final layout in func, shift and capture at SS, TT and FF passes
+every check (run 057).
 The block is still not signed off, because both targets of the specification's layer RC
 requirement are missed (see Known limitations).
 
 Each figure below names the run that measured it. Runs 032 and 033 measured the 1.0
-layout, and run 042 the 1.1 layout. Their figures for the outline, the pins and the supply
+layout, run 042 the 1.1 layout and runs 048 and 052 the 1.2 layout, from which the 1.3
+layout differs by two cells and five nets. Their figures for the outline, the pins and the supply
 pins hold for the final layout as they stand, while their timing, power and drop figures
 describe the release they name and are marked so. Every power and IR figure rests on an
 estimate of the SRAM power.
@@ -48,11 +51,13 @@ touched nets and puts the fill back (Propus-BME plan, Release 1.1 ECO). The ECO 
 1.2 starts from the final 1.1 database in ``build/power/layout/``, puts the SRAM clock
 gates in place of the SRAMs' leaf buffers and the delay cells ahead of the SRAM inputs
 that the trial counted, routes the touched nets and puts the fill back (Propus-BME plan,
-Release 1.2 ECO). The finishing stage of 1.0 writes the final database of each ECO, and
-every view is written from the 1.2 database into ``build/views/``, in one session for each
-mode and corner. The GDS and the final DEF it is streamed from also stay in
-``build/power/layout/``. The views of 1.0 and 1.1 go to ``build/views-1.0/`` and
-``build/views-1.1/``.
+Release 1.2 ECO). The ECO of release 1.3 starts from the final 1.2 database in
+``build/handshake/layout/``, adds the request gate beside the request synchronizer and routes
+the five nets it touches (Propus-BME plan, Release 1.3 ECO). The finishing stage of 1.0
+writes the final database of each ECO, and every view is written from the 1.3 database into
+``build/views/``, in one session for each mode and corner. The GDS and the final DEF it is
+streamed from also stay in ``build/handshake/layout/``. The views of 1.0, 1.1 and 1.2 go to
+``build/views-1.0/``, ``build/views-1.1/`` and ``build/views-1.2/``.
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +127,17 @@ timing needs.
 The read-back check (``make check-views``) reads the LEF, the timing models and the
 netlist as the macro of a one-instance top, and compares its pins, sides, obstructions
 and the slack through every port in func and capture at each corner with the layout timed
-from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the 1.2 database
-(run 047), and it passed on the 1.1 database (run 042). On the 1.0 layout it passed, the largest difference being 0.57 ps
+from the SPEF and SDC views, within 1 ps. ``make signoff`` runs it on the 1.3 database
+(run 058), and it passed on the 1.2 database (run 053) and the 1.1 database (run 042). On
+the 1.0 layout it passed, the largest difference being 0.57 ps
 (``initial_ready``, ``core_clk`` hold, func at SS, run 032). In func the check leaves
 ``core_rst_n`` and ``reg_rst_n`` out and names them in its output, because the timing
 models cannot carry their constraints there, and the chip must time them by the
 constraints given under Timing, Reset pins. In capture release 1.1 times the reset pins as
 data inputs with the synchronizers' recovery and removal, and the check compares them too.
 Note that ``make check-views`` alone reads the 1.0 layout, while ``make eco-check-views``
-reads the 1.1 ECO's and ``make power-check-views`` the 1.2 ECO's.
+reads the 1.1 ECO's, ``make power-check-views`` the 1.2 ECO's and ``make
+handshake-check-views`` the 1.3 ECO's.
 
 ``make check-views-faults`` gives the check three damaged views (a LEF pin with the wrong
 direction, an obstruction over the supply pin layer and a setup arc moved by 5 ps), and
@@ -692,7 +699,8 @@ The testbench's sustained workload gives the activity, and sign-off reads the bl
 power from it at TT in func. From release 1.2.1 it reads the steady part of the workload
 run, from 964.903 to 2,622.919 ns, which holds 19 blocks at 96 cycles each and no preload,
 drain or idle cycle (Propus-BME plan, Release 1.2.1 power at the block rate). There the
-block draws 106.3 mW (run 052), and a chip budget should take that figure. The whole
+block draws 106.3 mW on the 1.2 layout (run 052) and on the 1.3 layout (run 057), and a chip
+budget should take that figure. The whole
 run, 2,995 ns or 3,290 ``core_clk`` cycles, a third of which is the band's preload at the
 start and the drain and idle cycles at the end, averages 92.9 mW (run 049). That average
 is what releases 1.0 to 1.2 judged, and their configurations still do.
@@ -787,9 +795,9 @@ IR drop
 -------
 
 The specification allows 3% static drop per rail. Sign-off computes the drop at the power
-that it reads, which from release 1.2.1 is the block rate's. There the 1.2 layout drops
-1.87% (13.1 mV) on VDD and 2.43% (17.0 mV) on VSS, both worst in the top row of the center
-channel, at x = 224.6 and 223.6 um (run 052). Sign-off takes its percentages of 0.7 V,
+that it reads, which from release 1.2.1 is the block rate's. There the 1.2 and 1.3 layouts
+drop 1.87% (13.1 mV) on VDD and 2.43% (17.0 mV) on VSS, both worst in the top row of the
+center channel, at x = 224.6 and 223.6 um (runs 052 and 057). Sign-off takes its percentages of 0.7 V,
 so its 3% is 21 mV.
 
 Over the whole run's average, as releases 1.0 to 1.2 judged it, the same layout reads
@@ -834,8 +842,8 @@ Known limitations
   (run 032). Both stand as open items of sign-off with their figures and causes
   (Propus-BME plan, Layer RC), and they are why the block is not signed off. The stage
   margin requirement holds (run 032). On the 1.1 database the figures are 63.5% and 10
-  ends, the worst by 31.4 ps, and on the 1.2 database 63.8% and 11 ends, the worst by
-  30.7 ps, and the stage margins hold (runs 042 and 048). Sign-off times the
+  ends, the worst by 31.4 ps, and on the 1.2 and 1.3 databases 63.8% and 11 ends, the
+  worst by 30.7 ps, and the stage margins hold (runs 042, 048 and 057). Sign-off times the
   block on extraction, so the misses affect only how far the estimates before routing can
   be trusted.
 * **Reset assertion crossing not verified.** The assertion of each reset reaches the

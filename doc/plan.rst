@@ -662,9 +662,11 @@ after every register reset.
   and it opens again only at Rr, when R is already 0. A pulse that holds no ``reg_clk``
   edge, or a register reset with ``reg_clk`` stopped, therefore shows the core side no
   request from before the reset, though it leaves reset at Rc while the register side
-  still holds the abandoned update. The pin's path through the stage's clear to the
-  synchronizer is bounded by one ``core_clk`` period, like the core side's own reset
-  synchronizer, so the gate is closed well before Rc.
+  still holds the abandoned update. The gate must be closed by the first edge after Rc,
+  more than two ``core_clk`` periods after the pin falls. The timer follows no clear arc,
+  so the pin's path through the stage's clear to the synchronizer is not timed, and a
+  constraint on it matches no path (run 056). A scratch session that follows clear arcs
+  read 347 ps from the pin to the synchronizer at SS on the 1.3 layout (run 057).
 * The gate's output changes with one input at a time, so the synchronizer sees a clean
   level. It falls only with R or with the stage, and it rises only with R, because the
   stage rises at Rr while R is 0 and R rises only after RELEASE.
@@ -1741,3 +1743,108 @@ whole run's average.
 The block-rate row is run 052's and the whole-run row run 049's. The drop stays below
 the specification's 3% on both rails at the block rate. Like every power figure of the
 block, both rows rest on the specification's 5 mW for each SRAM.
+
+
+Release 1.3 ECO
+===============
+
+Release 1.3 closes the configuration request into the core side while the register side's
+reset synchronizer is asserted (see Configuration handshake), as a functional ECO on the
+routed database of release 1.2. A ``reg_rst_n`` pulse with no ``reg_clk`` edge in it, or a
+register reset with ``reg_clk`` stopped, then leaves the core with the defaults, as the
+interface requires. The sources, configurations and databases of the earlier releases stay
+as they are.
+
+Patches
+-------
+
+``eco/release-1.3-design.patch`` and ``eco/release-1.3-bench.patch`` apply after the patches
+of 1.1, 1.2 and 1.2.1 to a fresh copy under ``build/handshake/src`` (``make
+handshake-src``), which ``eco/design-1.3.json`` describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``propus_bme.sv``
+     - The request synchronizer takes ``update_request & reg_open``, where ``reg_open`` is
+       ``reg_stage_n | test_mode``, the register side's port gate.
+   * - ``bme_config.sv``
+     - A comment on the held registers.
+   * - Testbench
+     - The handshake reference passes the request through the same gate, and the
+       bookkeeping of a copy from before a register reset, which it can no longer reach,
+       is gone. The run ``reg_reset_short`` is new, and ``clock_stops`` now expects the
+       defaults where it expected the frozen words.
+
+Directed test
+-------------
+
+The run ``reg_reset_short`` programs THRESHOLD and every WEIGHT register away from the
+defaults, starts a WEIGHT write, and pulses ``reg_rst_n`` low for 1 ns just after the edge
+at which the register side raises its request, so that no ``reg_clk`` edge falls inside the
+pulse. It fails if one does, or if the reference shows no request at the fall. Vectors follow
+from Rc + 16 on, every 96 cycles, until two blocks have been taken after the register side's
+round of the defaults has reached the core. Each vector is chosen so that the defaults and
+the abandoned set put it in different classes, and each block's result must be that of the
+defaults. The run repeats the case with ``reg_clk`` held low from the request to 450 cycles
+after Rc. The release runs it at the func clocks and with ``reg_clk`` at 97 ns.
+
+.. list-table:: reg_reset_short on release 1.2.1 and on release 1.3 (run 055)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Case
+     - Round of the defaults
+     - Blocks before the round
+     - 1.2.1
+     - 1.3
+   * - ``reg_clk`` 10 ns
+     - Rc + 65
+     - 1
+     - 1 block fails
+     - pass
+   * - ``reg_clk`` 10 ns, stopped
+     - Rc + 508
+     - 6
+     - 6 blocks fail
+     - pass
+   * - ``reg_clk`` 97 ns
+     - Rc + 638
+     - 7
+     - 7 blocks fail
+     - pass
+   * - ``reg_clk`` 97 ns, stopped
+     - Rc + 987
+     - 11
+     - 11 blocks fail
+     - pass
+
+On release 1.2.1 every block between Rc and the round gives the abandoned set's result, in
+both simulators, and every block after it the defaults'.
+
+ECO stage
+---------
+
+``flow/handshake/eco.tcl`` reads the final 1.2 database, marks every cell don't-touch and
+adds two cells beside the request synchronizer's first stage. The reset synchronizer's flop
+has only QN, so an inverter gives ``reg_stage_n``, and an OA21 takes it, ``test_mode`` and
+the old next-state net of the first stage. The two cells are legalized with every other cell
+locked, the five nets whose pins changed lose their wires and are routed again, and the fill
+comes back. The router check then reads no violation. In the ECO's own extraction the new
+path from the stage has 683 ps of setup slack at SS, the core's path through the gate
+301 ps, and the block's worst setup and hold stay as in release 1.2.
+
+Configuration
+-------------
+
+``signoff/propus_bme_handshake.toml`` takes the limits, the block-rate window and the power
+goal of release 1.2.1. Its ``[frozen]`` table holds ports, pin shapes and order, outline,
+the place of every 1.2 cell and the clock tree against the final 1.2 DEF. Goals hold the
+cells moved, resized and removed at 0, the cells added at 2 and the nets routed again at
+50, ten times the ECO's own count, because the router also moves neighbouring wires. The
+stage into the request synchronizer is a reset crossing of its own, and the held words keep
+their qualified crossing, whose reason now names the gate. A fault that removes the gate
+must fail the bench. The constraints are those of release 1.2.

@@ -3,11 +3,49 @@ Propus-BME release notes
 ========================
 
 Each release of ``propus_bme`` is named by its commit and keeps its own sign-off
-configuration. Releases 1.1 and 1.2 are ECOs, each on the routed database of the release
-before it, and release 1.2.1 signs off the 1.2 layout again with power and drop judged at
-the block rate. ``make`` rebuilds every release's database from committed files, and
-``make signoff`` checks that the final DEFs of the earlier releases are byte for byte those
-released. Run records are in ``runs/``.
+configuration. Releases 1.1, 1.2 and 1.3 are ECOs, each on the routed database of the
+release before it, and release 1.2.1 signs off the 1.2 layout again with power and drop
+judged at the block rate. ``make`` rebuilds every release's database from committed files,
+and ``make signoff`` checks that the final DEFs of the earlier releases are byte for byte
+those released. Run records are in ``runs/``.
+
+Release 1.3
+===========
+
+Release 1.3 mends the configuration handshake for a register reset that the register side
+takes late. A ``reg_rst_n`` pulse with no ``reg_clk`` edge in it, during the request of a
+THRESHOLD or WEIGHT update, released the core side at Rc while the register side still
+requested, and the core copied the abandoned words. Blocks then used values that no
+register held until the register side's round of the defaults reached the core, about 60
+``core_clk`` cycles at the func clocks and several blocks with a slow ``reg_clk``. A
+register reset with ``reg_clk`` stopped had the same cause and was a listed limitation.
+
+What changed from 1.2.1, and why (Propus-BME plan, Configuration handshake and Release 1.3
+ECO):
+
+- The request into the core side's synchronizer is ANDed with the register side's port
+  gate, the second stage of its reset synchronizer or ``test_mode``, which the pin clears
+  at once. The constraints bound the pin's path to the synchronizer by one ``core_clk``
+  period.
+- The ECO adds an inverter and an OA21 beside the request synchronizer on the final 1.2
+  database and routes the five nets it touches. No 1.2 cell moves or changes, and the clock
+  tree is untouched.
+- The testbench's run ``reg_reset_short`` gives the pulse at the func clocks and with
+  ``reg_clk`` at 97 ns, with ``reg_clk`` running and stopped, and checks that every block
+  after Rc uses the defaults. It fails on 1.2.1 and passes on 1.3 in both simulators (run
+  055). ``clock_stops`` now expects the defaults where it expected the frozen words.
+- The limitation for a register reset with ``reg_clk`` stopped is gone. Nothing at the
+  ports, in the registers, the latency or the throughput changes otherwise.
+
+Release 1.3 passes every check of its configuration, recorded with ``--record`` (run 057).
+Its first whole run failed only on a constraint that matched no path, from ``reg_rst_n``
+through the reset stage's clear to the request synchronizer, which the timer does not follow
+(run 056). The constraint is gone, and the plan gives the margin of that path instead.
+
+- Signed off by the sign-off command: every check of the 1.3 configuration (run 057).
+- Open: requirement 7, both parts (``signoff/pending``), as in every release.
+- Known limits, each with its reason in Propus-BME integration notes: those of 1.2.1, less
+  the one for a register reset with ``reg_clk`` stopped.
 
 Release 1.2.1
 =============

@@ -52,3 +52,6 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 052,2026-12-20,fbb5e30,power-signoff,24.3,0.0,2.8,0,0,24687,"whole sign-off of the 1.2.1 configuration with --record: SIGNOFF PASS, 30 checks; power 106.31 mW at the block rate (goal 108); drop 1.87% VDD, 2.43% VSS; 13 goals pass"
 053,2026-12-21,bb24342,signoff,24.3,0.0,2.8,0,0,24687,"release 1.2.1: make signoff from a clean clone: SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 1.2.1 (31, record included); 106.31 mW and drops 1.87%/2.43% at the block rate; final DEFs of 1.0, 1.1 and 1.2 byte for byte; scan, reset and views pass; measurements fail on requirement 7 alone; make ci beside it 13 passed in 982 s"
 054,2026-12-21,bb24342,release,24.3,0.0,2.8,0,0,24687,"release 1.2.1: signoff run --release on the 1.2.1 configuration of run 053's build: SIGNOFF PASS, 31 checks, nothing open"
+055,2026-12-21,7b22dfb,bench,,,,,,,"short register reset: reg_reset_short fails on the 1.2.1 RTL (14 and 36 errors at reg_clk 10 and 97 ns; every block between Rc and the round of the defaults gives the abandoned set) and passes on 1.3, in Poppy and Verilator; clock_stops now asserts the defaults with reg_clk stopped; all 17 runs of the 1.3 list pass in both simulators"
+056,2026-12-21,b6cdebd,eco-signoff,24.3,0.0,2.8,0,0,,"first whole sign-off of the 1.3 configuration: SIGNOFF FAIL on exceptions alone, the bound from reg_rst_n to the request synchronizer matches no path since the timer follows no clear arc (347 ps read with clear arcs followed); 2 cells added, 5 nets rerouted, 0 moved; 106.31 mW; figures discarded"
+057,2026-12-21,6dd8e28,eco-signoff,24.3,0.0,2.8,0,0,,"whole sign-off of the 1.3 configuration with --record: SIGNOFF PASS, 30 checks; setup +24.3 ps, hold +2.8 ps, 106.31 mW, drop 1.87% VDD and 2.43% VSS as in 1.2.1; final netlist equivalent to the 1.3 RTL; measurements, views, scan and reset pass, requirement 7 missed as in run 048"

@@ -30,6 +30,34 @@ propus_bme_eco,setup_slack_ns,0.02412
 propus_bme_eco,synth_cells,46575
 propus_bme_eco,timed_endpoints,92759
 propus_bme_eco,wire_length_um,613896
+propus_bme_handshake,bench_bank_0_0_enabled_cycles,751
+propus_bme_handshake,bench_bank_0_1_enabled_cycles,714
+propus_bme_handshake,bench_bank_0_2_enabled_cycles,709
+propus_bme_handshake,bench_bank_0_3_enabled_cycles,723
+propus_bme_handshake,bench_bank_0_4_enabled_cycles,740
+propus_bme_handshake,bench_bank_1_0_enabled_cycles,751
+propus_bme_handshake,bench_bank_1_1_enabled_cycles,714
+propus_bme_handshake,bench_bank_1_2_enabled_cycles,709
+propus_bme_handshake,bench_bank_1_3_enabled_cycles,723
+propus_bme_handshake,bench_bank_1_4_enabled_cycles,740
+propus_bme_handshake,bench_core_cycles,3290
+propus_bme_handshake,bench_cycles_per_block,96
+propus_bme_handshake,bench_latency_cycles,109
+propus_bme_handshake,bench_steady_end_ns,2622.92
+propus_bme_handshake,bench_steady_start_ns,964.903
+propus_bme_handshake,cell_area_um2,8983.39
+propus_bme_handshake,core_area_um2,47812
+propus_bme_handshake,die_area_um2,50191.9
+propus_bme_handshake,excepted_endpoints,26258
+propus_bme_handshake,exceptions,14
+propus_bme_handshake,hold_slack_ns,0.002806
+propus_bme_handshake,max_delays_ns,10.909
+propus_bme_handshake,period_ns,0.909
+propus_bme_handshake,power_mw,106.309
+propus_bme_handshake,setup_slack_ns,0.024256
+propus_bme_handshake,synth_cells,46464
+propus_bme_handshake,timed_endpoints,92799
+propus_bme_handshake,wire_length_um,614792
 propus_bme_power,bench_bank_0_0_enabled_cycles,751
 propus_bme_power,bench_bank_0_1_enabled_cycles,714
 propus_bme_power,bench_bank_0_2_enabled_cycles,709
