@@ -305,9 +305,11 @@ writes, and bits outside the listed fields read 0 and ignore writes.
      - [15:0] weight of class c (0 to 2) at ring r (0 to 4)
      - see the table below
 
-update_pending reads 1 from the acknowledge of a THRESHOLD or WEIGHT write until the
-register side has seen the core's acknowledge of the copy that contains the value, at most
-4 ``reg_clk`` plus 4 ``core_clk`` cycles later in RTL simulation, and 0 otherwise. It reads
+update_pending reads 1 from the acknowledge of a THRESHOLD or WEIGHT write up to and
+including the edge at which the register side sees the core's acknowledge of the copy that
+contains the value, and 0 from the next edge on. In RTL simulation that edge comes at most 4
+``reg_clk`` plus 4 ``core_clk`` cycles after the write's acknowledge, and at the func clocks
+the first read that returns 0 is seen 5 ``reg_clk`` edges after it (run 060). It reads
 0 from the end of a register reset on, because a register reset returns the core's copy to
 the defaults too (see Resets for a clock stopped during the reset). core_configured always
 reads 1, because the core's copy holds a complete set of values at all times. It is kept so
@@ -384,8 +386,8 @@ and the write starts a core update. While an update is in progress, a further TH
 WEIGHT write is not acknowledged until the update has completed. In RTL simulation, a
 THRESHOLD or WEIGHT write that waits for an update is acknowledged more than 6 ``reg_clk``
 plus 4 ``core_clk`` cycles and at most 8 ``reg_clk`` plus 7 ``core_clk`` cycles after the
-write before it, which is 8 ``reg_clk`` cycles at the func clocks, and more than 22 and at
-most 36 when ``core_clk`` runs at a quarter of ``reg_clk``. An update also
+write before it, which is 8 ``reg_clk`` cycles at the func clocks and 25 to 33 when
+``core_clk`` runs at a quarter of ``reg_clk`` (run 060). An update also
 completes while the core is held in reset, so only a stopped ``core_clk`` holds it up. Reads
 and the other writes are never delayed, by an update or by the core.
 
@@ -462,12 +464,12 @@ being read by the search.
 * A fill in the register leaves for its queue at the first edge at which the queue has
   room and the fill is not held. With no block between its E0 and its E98, a queue head
   is written at the edge after it enters its queue, so a fill taken at edge T has left
-  the fill path after T + 2, and ``initial_ready`` can be high at T + 3. While a block
-  searches, the wait depends on its bank reads.
+  the fill path after T + 2, and ``initial_ready`` can be high at T + 3 (run 060). While a
+  block searches, the wait depends on its bank reads.
 * ``fill_ready`` is high at an edge if the register was empty after the edge before, or
   if its fill leaves at this edge and no vector was taken at the edge before, and low
-  otherwise. With nothing held and the queues draining, the port therefore takes one
-  fill per cycle except at the edge after a vector is taken.
+  otherwise (run 060). With nothing held and the queues draining, the port therefore
+  takes one fill per cycle except at the edge after a vector is taken.
 * A fill is held when its natural tile column tx lies in the range of a taken block
   whose search has not ended. For a block with b = bx mod 8 the range is the columns
   with (tx - 2b + 6) mod 16 < 14, which is tile columns 2b - 6 to 2b + 7 modulo 16, in
