@@ -120,7 +120,7 @@ ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # Sign-off: whole runs of the sign-off command on releases 1.0, 1.1, 1.2.1 and 1.3, the final DEFs
-# of 1.0, 1.1 and 1.2 against those released, equivalence of the 1.3 ECO's netlist with its RTL,
+# of 1.0 to 1.3 against those released, equivalence of the 1.3 ECO's netlist with its RTL,
 # then the project's own scripts on the final netlist and database of 1.3, which the hand-off
 # views come from.
 signoff: all

@@ -865,6 +865,11 @@ Known limitations
   changes the copy only while ``initial_ready`` is low, a block in flight holds its own
   weights, a core reset leaves the copy alone, and the handshake's release phases make
   each side wait for the other's real level. Sign-off does not judge this argument.
+* **Request gate path not timed.** At a register reset the request into the core side
+  closes through the clear of the register side's reset synchronizer, which the pin drives.
+  The timer follows no clear arc, so neither sign-off nor the constraints time this path
+  inside the block. Its margin, read in a scratch layout session, is given in Propus-BME
+  plan, Configuration handshake.
 * **Reset pins outside the views check in func.** The read-back check of the views
   leaves ``core_rst_n`` and ``reg_rst_n`` out of its comparison in func, where the models
   cannot carry their constraints and read them optimistic (see Reset pins). In capture

@@ -6,7 +6,7 @@ Each release of ``propus_bme`` is named by its commit and keeps its own sign-off
 configuration. Releases 1.1, 1.2 and 1.3 are ECOs, each on the routed database of the
 release before it, and release 1.2.1 signs off the 1.2 layout again with power and drop
 judged at the block rate. ``make`` rebuilds every release's database from committed files,
-and ``make signoff`` checks that the final DEFs of the earlier releases are byte for byte
+and ``make signoff`` checks that the final DEFs of the releases are byte for byte
 those released. Run records are in ``runs/``.
 
 Release 1.3
@@ -25,8 +25,7 @@ ECO):
 
 - The request into the core side's synchronizer is ANDed with the register side's port
   gate, the second stage of its reset synchronizer or ``test_mode``, which the pin clears
-  at once. The constraints bound the pin's path to the synchronizer by one ``core_clk``
-  period.
+  at once.
 - The ECO adds an inverter and an OA21 beside the request synchronizer on the final 1.2
   database and routes the five nets it touches. No 1.2 cell moves or changes, and the clock
   tree is untouched.
@@ -42,10 +41,19 @@ Its first whole run failed only on a constraint that matched no path, from ``reg
 through the reset stage's clear to the request synchronizer, which the timer does not follow
 (run 056). The constraint is gone, and the plan gives the margin of that path instead.
 
-- Signed off by the sign-off command: every check of the 1.3 configuration (run 057).
+Release 1.3 is commit b5096ec. A clean clone of it, built and checked by ``make
+signoff``, gave SIGNOFF PASS for the 1.0, 1.1, 1.2.1 and 1.3 configurations, with the final
+DEFs of 1.0, 1.1 and 1.2 byte for byte those released, the final 1.3 netlist equal to its
+RTL and the 1.3 figures those of run 057 (run 058). ``signoff run
+signoff/propus_bme_handshake.toml --release`` on that build passed with nothing listed as
+open (run 059). Both runs are recorded after the release commit.
+
+- Signed off by the sign-off command: every check of the 1.3 configuration, first with
+  --record (run 057) and then on the clean build of the release (run 058).
 - Open: requirement 7, both parts (``signoff/pending``), as in every release.
 - Known limits, each with its reason in Propus-BME integration notes: those of 1.2.1, less
-  the one for a register reset with ``reg_clk`` stopped.
+  the one for a register reset with ``reg_clk`` stopped, and that the request gate's path
+  from ``reg_rst_n`` is not timed.
 
 Release 1.2.1
 =============

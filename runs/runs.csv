@@ -55,4 +55,6 @@ run,date,commit,stage,WNS,TNS,hold,overflow,DRC,area,notes
 055,2026-12-21,7b22dfb,bench,,,,,,,"short register reset: reg_reset_short fails on the 1.2.1 RTL (14 and 36 errors at reg_clk 10 and 97 ns; every block between Rc and the round of the defaults gives the abandoned set) and passes on 1.3, in Poppy and Verilator; clock_stops now asserts the defaults with reg_clk stopped; all 17 runs of the 1.3 list pass in both simulators"
 056,2026-12-21,b6cdebd,eco-signoff,24.3,0.0,2.8,0,0,,"first whole sign-off of the 1.3 configuration: SIGNOFF FAIL on exceptions alone, the bound from reg_rst_n to the request synchronizer matches no path since the timer follows no clear arc (347 ps read with clear arcs followed); 2 cells added, 5 nets rerouted, 0 moved; 106.31 mW; figures discarded"
 057,2026-12-21,6dd8e28,eco-signoff,24.3,0.0,2.8,0,0,,"whole sign-off of the 1.3 configuration with --record: SIGNOFF PASS, 30 checks; setup +24.3 ps, hold +2.8 ps, 106.31 mW, drop 1.87% VDD and 2.43% VSS as in 1.2.1; final netlist equivalent to the 1.3 RTL; measurements, views, scan and reset pass, requirement 7 missed as in run 048"
+058,2026-12-21,b5096ec,signoff,24.3,0.0,2.8,0,0,,"release 1.3: make signoff from a clean clone: SIGNOFF PASS for 1.0 (28 checks), 1.1 (29), 1.2.1 (31) and 1.3 (31, record included); lock not applicable in the 1.0 and 1.1 runs, with no locked limits beside the clone at their start, and passed in lock-only runs after; final DEFs of 1.0, 1.1 and 1.2 byte for byte, 1.3 that of run 057; final netlist equivalent; scan, reset and views pass; measurements fail on requirement 7 alone; make ci beside it on 16648b9 15 passed in 1568 s"
+059,2026-12-21,b5096ec,release,24.3,0.0,2.8,0,0,,"release 1.3: signoff run --release on the 1.3 configuration of run 058's build: SIGNOFF PASS, 31 checks, nothing open"
 060,2026-12-21,b5096ec,probe,,,,,,,"port timing in RTL simulation (scratch probe, 1.3 RTL): update length within more than 6 Tr + 4 Tc and at most 8 Tr + 7 Tc at every ratio tried (8 reg_clk cycles at the func clocks, 25 to 33 at a quarter); update_pending falls one edge after the register side sees the acknowledge (first 0 at 5 reg_clk edges at the func clocks); fills leave the path after T + 2; the fill_ready rule held at 9.92 M edges"

@@ -16,15 +16,20 @@ abandoned values until the register side's round of the defaults. The request in
 core side now closes as soon as `reg_rst_n` falls. The change is an ECO of two cells on the
 layout of release 1.2, and power and drop are read at the block rate as in 1.2.1. The 1.3
 configuration passes every check in func, shift and capture at SS, TT and FF (run 057),
-and the final ECO netlist is proved equal to the 1.3 RTL. The project's own targets of
-requirement 7, the layer RC correlation, are still missed, as in every release, and stand
-in `signoff/pending` with their figures and causes. Requirement 8 holds. What each release
+and the final ECO netlist is proved equal to the 1.3 RTL. Release 1.3 is commit b5096ec.
+On a clean clone of it, `make signoff` passed the 1.0, 1.1, 1.2.1 and 1.3 configurations
+with the final DEFs of 1.0, 1.1 and 1.2 byte for byte those released, and failed only its
+measurements, on requirement 7 (run 058). The release check of the 1.3 configuration
+passed on that build (run 059). The project's own targets of requirement 7, the layer RC
+correlation, are still missed, as in every release, and stand in `signoff/pending` with
+their figures and causes. Requirement 8 holds. What each release
 changed is in `doc/release_notes.rst`.
 
 ## Targets and results
 
 Figures come from the runs named beside them, on the final layout of release 1.3, which is
-that of release 1.2 with two cells and five nets more. Runs 048 and 049 measured the 1.2
+that of release 1.2 with two cells and five nets more. Run 058 repeated every sign-off
+figure of run 057 on a clean clone of the release commit. Runs 048 and 049 measured the 1.2
 layout, and their figures hold for 1.3 where the table names them. Run records are in
 `runs/`.
 
@@ -75,7 +80,7 @@ about 20 minutes on a clean clone. `.ci/run` installs what it needs and calls it
 | Command | What it does |
 |---|---|
 | `make` | the 1.0 layout, the ECOs of releases 1.1, 1.2 and 1.3, each on the one before, and the hand-off views of 1.3 in `build/views` (those of 1.0, 1.1 and 1.2 in `build/views-1.0`, `build/views-1.1` and `build/views-1.2`) |
-| `make signoff` | whole sign-off runs of the 1.0, 1.1, 1.2.1 and 1.3 configurations, the final DEFs of 1.0, 1.1 and 1.2 against those released, equivalence of the final 1.3 netlist with its RTL, then scan, reset, measurements and the views' check on the final layout, with one verdict line |
+| `make signoff` | whole sign-off runs of the 1.0, 1.1, 1.2.1 and 1.3 configurations, the final DEFs of 1.0, 1.1, 1.2 and 1.3 against those released, equivalence of the final 1.3 netlist with its RTL, then scan, reset, measurements and the views' check on the final layout, with one verdict line |
 | `make handshake-src`, `make handshake-synth`, `make handshake-equivalence` | the 1.3 sources in `build/handshake/src`, their synthesis, and its proof against the patched RTL (`HANDSHAKE_NETLIST=` for another netlist) |
 | `make handshake-eco`, `make handshake-final` | the 1.3 ECO stage on the 1.2 database, and its final database and GDS in `build/handshake/layout` |
 | `make handshake-measure`, `make handshake-check-views`, `make handshake-scan-sim`, `make handshake-reset-sim` | the project's own checks on 1.3 |
